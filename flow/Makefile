@@ -126,11 +126,15 @@ $(BUILD)/views/$(TOP)_%.sdc: $(BUILD)/views/inputs.sha1
 	cd $(ROOT) && OUT_DIR=$(BUILD)/views INPUT=$(BUILD)/final/final.odb VIEW=constraints MODE=$* $(TIMED) \
 	    $(OPENROAD) flow/views.tcl > $(BUILD)/views/constraints_$*.log 2>&1 || { tail -20 $(BUILD)/views/constraints_$*.log; exit 1; }
 
-# The whole sign-off of the final layout. It takes hours, so its output goes to a log of its own, and the
-# run's verdict is its last line.
+# The whole sign-off of the final layout. It takes hours, so its output goes to a log of its own and only the
+# verdict is printed, and the recipe can run under nohup. SIGNOFF_FLAGS=--record writes the figures of a whole
+# run to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 signoff: all
-	cd $(ROOT) && signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log
+	cd $(ROOT) && signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(BUILD)/signoff.log 2>&1; status=$$?; tail -n 1 $(BUILD)/signoff.log; exit $$status
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place cts route eco final views flow_times.txt)

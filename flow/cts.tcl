@@ -7,6 +7,10 @@ prepare_timing
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 proc sta_pin {iterm} {
     return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -47,6 +51,31 @@ set buffer_distance 100
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cluster_size \
     -distance_between_buffers $buffer_distance -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -apply_ndr none -repair_clock_nets
+
+# The tree builder puts a buffer at a point of its tree, which can lie across a macro from the registers it
+# drives, and the net then detours through a gap. Each buffer that drives registers moves to the centre of
+# its loads before legalization.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+            incr registers
+        }
+        lassign [$load getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {$registers} {
+        [$driver getInst] setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    }
+}
 
 # The tree builder can give a small tree's root more than the fanout limit (16 on reg_clk). Such a net's
 # loads are split, west to east, among new buffers of 8 loads each, all one level deeper.
@@ -118,9 +147,6 @@ proc early_arrival {iterm} {
     return [get_property [sta_pin $iterm] arrival_min_rise]
 }
 
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 
 # The clock pins of a delay line's registers in the channel between its two macros.
 proc channel_clock_pins {delay_line macros} {

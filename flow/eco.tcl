@@ -7,6 +7,7 @@ prepare_timing
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -18,6 +19,8 @@ set route_dir [file dirname $::env(INPUT)]
 foreach corner {slow fast} {
     read_spef -corner $corner $route_dir/$corner.spef
 }
+
+# violations left, counted
 proc violations {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -54,9 +57,48 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
 
     remove_fillers
     global_route -start_incremental
+
+    # The round holds slews to 0.75 ns, well inside the library's 2.5 ns. A slow edge on a long net between a
+    # channel and the centre band costs setup that the resizer's estimates do not show.
+    set_max_transition 0.75 [current_design]
     repair_design_with_test_pins
-    repair_timing -setup -setup_margin 0.02
-    repair_timing -hold -hold_margin 0.03
+
+    # The resizer estimates a wire from its pins and misses the detours that the macros force on nets between
+    # a channel and the centre band. A net that the extracted parasitics still show over a slew or
+    # capacitance limit gets a strong buffer beside its driver, which then drives the whole wire. Nets of more
+    # than 8 loads, the kit's fanout limit, are left to the electrical repair.
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set nets {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)/\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} \
+            [sta::redirect_string_end]] {
+        set inst [$block findInst [regsub -all {([][])} $pin {\\\1}]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [lindex [split [lindex $line 0] /] end]]
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            dict set nets [$iterm getNet] 1
+        }
+    }
+    foreach net [dict keys $nets] {
+        set driver [$net getFirstOutput]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$driver eq "NULL" || $loads > 8} continue
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name eco_buffer -net_name eco_net \
+            -location [lmap value [[$driver getInst] getLocation] {expr {double($value) / $dbu}}]
+    }
+
+    # The library's limits hold again for what follows.
+    set_max_transition 10.0 [current_design]
+
+    # The loads keep their net, so its extracted wire stays with the buffer that now drives it.
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $route_dir/$corner.spef
+    }
+
+    # Rerouting moves slack by a few tens of picoseconds either way, which the margins cover.
+    repair_timing -setup -setup_margin 0.05
+    repair_timing -hold -hold_margin 0.05
 
     # Only new and resized cells move, so the routing of the others stays valid.
     set locked {}
@@ -74,9 +116,12 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
     }
     check_placement -verbose
 
+    # The router rebuilds a trunk net that it reroutes only in part into pieces that extraction does not
+    # join, so every net with the trunk rule is routed afresh in a round.
     dict for {name pins} [net_signatures] {
-        if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
-            set net [$block findNet $name]
+        set net [$block findNet $name]
+        if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins ||
+                [$net getNonDefaultRule] ne "NULL"} {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }

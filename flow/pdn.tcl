@@ -16,11 +16,13 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# TopMetal1 pairs every tenth of the die's width W, so that every other pair is centred on the supply taps at
-# (i + 0.5) W/5. The rails reach TopMetal1 through via stacks, and Metal5 carries current between the pairs.
+# TopMetal1 pairs every twentieth of the die's width W, so that every fourth pair is centred on the supply
+# taps at (i + 0.5) W/5. The rails reach TopMetal1 through via stacks, and Metal5 carries current between the
+# pairs. At a tenth of W, the workload's current left the Metal1 rails beside the via stacks at 0.29 mA, 0.66
+# mA/um against the specification's 0.48, so the pitch was halved.
 set pair_width 16.0
 set pair_spacing 4.0
-set pair_pitch [expr {$die_width / 10.0}]
+set pair_pitch [expr {$die_width / 20.0}]
 set pair_offset [expr {$pair_pitch - $core_x - $pair_width - $pair_spacing / 2.0}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1

@@ -7,7 +7,7 @@ All groups but ``drc`` ran as ``signoff run signoff/donousa_me.toml --only
 function,logic,timing,layout,lvs,project --out build/signoff/full``, and ``drc`` ran beside it with its own
 ``--out build/signoff/drc``.
 The verdict was ``SIGNOFF FAIL``: 17 checks passed, and bench, coverage, mutants, gatesim, structure, routing,
-lvs, parasitics, slack, clocks, electrical and record failed.
+lvs, parasitics, slack, clocks, electrical, record and drc failed.
 Every failing item stands in ``signoff/pending``.
 
 Timing
@@ -96,6 +96,16 @@ The ECO round left 162 clock nets with the trunk rule open, which routing, lvs a
    fail rules/Min_Area/Metal3: 163 in routing/violations.txt: clknet_0_clk_regs at 1188.000 701.820 um
 
 The routing stage's own extraction of the same nets before the ECO round was complete.
+
+The kit's deck, main and extra rules, took 3,799 s and found the same damage and nothing else.
+
+.. code-block:: text
+
+   fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (58.18, 554.61)
+   fail rule/M2.d: 86 of 'Min. Metal2 area (um2) = 0.144'
+   fail rule/M3.d: 163 of 'Min. Metal3 area (um2) = 0.144'
+   fail rule/M4.d: 21 of 'Min. Metal4 area (um2) = 0.144'
+
 Antennas, the grid, the macros and placement passed, with 41,768 placed cells, 701,215 um2 of cell area and
 57.7% utilization.
 

@@ -122,6 +122,24 @@ The record of each run that decided something is named in the last column.
      - -0.110
      - -0.013
      - 0
-     - 272
+     - 271
      - 701,215
      - First sign-off
+   * - Second build, to GDS
+     - GDS, ECO round
+     - -0.238
+     - -0.432
+     - 0.018
+     - 0
+     - 0
+     - 708,483
+     - Second sign-off
+   * - Second sign-off
+     - whole sign-off, recorded
+     - -0.041
+     - -0.041
+     - 0.080
+     - 0
+     - 0
+     - 708,483
+     - Second sign-off
