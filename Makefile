@@ -13,7 +13,8 @@ NUM_KEYERS := $(shell printf 'print:\n\t@echo $$(NUM_KEYERS)\n' | env -u MAKEFLA
 endif
 export NUM_KEYERS
 
-.PHONY: ci bench place early check-floorplan check-faults signoff own-checks scan-shift reset-xcheck bist-netlist check-own-faults
+.PHONY: ci bench place early check-floorplan check-faults signoff signoff-run own-checks scan-shift reset-xcheck bist-netlist \
+    check-own-faults electromigration check-electromigration-faults
 
 # A run passes on SIGNOFF PASS, OPEN or PARTIAL, as its last line states, and fails on FAIL, ERROR or no verdict.
 define signoff_run
@@ -54,9 +55,38 @@ check-own-faults:
 
 own-checks: scan-shift reset-xcheck bist-netlist
 
+# the whole sign-off
+# A clean build to GDS and its views, the whole sign-off with its figures recorded in runs/signoff.csv, and the
+# project's own checks on the final layout, each with its bad inputs. Every step runs and records its result.
+SIGNOFF_STEPS := signoff-run scan-shift reset-xcheck bist-netlist check-own-faults electromigration \
+    check-electromigration-faults
+SIGNOFF_RESULTS := build/signoff/steps
+
 signoff:
-	$(MAKE) -C flow
-	signoff run $(CONFIG) --out build/signoff/full
+	$(MAKE) -C flow all
+	@rm -rf $(SIGNOFF_RESULTS)
+	@mkdir -p $(SIGNOFF_RESULTS)
+	@failed=0; \
+	    for step in $(SIGNOFF_STEPS); do \
+	        if $(MAKE) --no-print-directory $$step > $(SIGNOFF_RESULTS)/$$step.log 2>&1; then \
+	            echo "$$step passed: $$(tail -n 1 $(SIGNOFF_RESULTS)/$$step.log)"; \
+	        else \
+	            echo "$$step failed: $$(tail -n 1 $(SIGNOFF_RESULTS)/$$step.log)"; \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	    echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	    [ $$failed -eq 0 ]
+
+signoff-run:
+	signoff run $(CONFIG) -j 8 --out build/signoff/full --record
+
+electromigration:
+	INPUT=build/final/final.odb CURRENTS=build/signoff/full/ir \
+	    openroad -python -no_splash -exit scripts/electromigration/check_em.py
+
+check-electromigration-faults:
+	tests/electromigration/run.sh build/final/final.odb build/signoff/full/ir
 
 # continuous integration
 # Every step runs to its end and records its result, so that one failure hides no other. The bench and its
