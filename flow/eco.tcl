@@ -58,9 +58,6 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
     remove_fillers
     global_route -start_incremental
 
-    # The round holds slews to 0.75 ns, well inside the library's 2.5 ns. A slow edge on a long net between a
-    # channel and the centre band costs setup that the resizer's estimates do not show.
-    set_max_transition 0.75 [current_design]
     repair_design_with_test_pins
 
     # The resizer estimates a wire from its pins and misses the detours that the macros force on nets between
@@ -87,8 +84,6 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
             -location [lmap value [[$driver getInst] getLocation] {expr {double($value) / $dbu}}]
     }
 
-    # The library's limits hold again for what follows.
-    set_max_transition 10.0 [current_design]
 
     # The loads keep their net, so its extracted wire stays with the buffer that now drives it.
     estimate_parasitics -placement
@@ -115,6 +110,32 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+
+    # The tree builder hangs dummy inverters on some trunk nets to balance them, and the tree stage took those
+    # nets for leaf nets. Each clock net whose loads are only buffers, clock gates and such dummies gets the
+    # trunk rule here, and is routed afresh with the others below.
+    set trunk_rule [$block findNonDefaultRule clock_trunk]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set tree_loads 0
+        set other_loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^sg13g2_(buf_[0-9]+|slgcp_1)$} [$master getName]]} {
+                incr tree_loads
+            } elseif {![regexp {^sg13g2_inv_[0-9]+$} [$master getName]] ||
+                    [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+                incr other_loads
+            }
+        }
+        if {$tree_loads && !$other_loads} {
+            $net setNonDefaultRule $trunk_rule
+            puts "trunk rule added to [$net getName]"
+        }
+    }
 
     # The router rebuilds a trunk net that it reroutes only in part into pieces that extraction does not
     # join, so every net with the trunk rule is routed afresh in a round.

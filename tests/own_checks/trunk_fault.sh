@@ -1,0 +1,71 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+here=tests/own_checks
+work=build/own_checks/trunk
+export TMPDIR=/tmp
+
+database=${1:-build/final/final.odb}
+if [ ! -f "$database" ]; then
+    echo "CLOCK TRUNK BAD INPUTS FAIL no routed database $database"
+    exit 1
+fi
+rm -rf "$work"
+mkdir -p "$work"
+
+openroad_run() {
+    openroad -exit -no_init -no_splash -threads 1 "$@"
+}
+
+check() {
+    INPUT=$1 openroad_run scripts/check_clock_trunk.tcl > "$2" 2>&1
+}
+
+failures=0
+
+# the clean database
+check "$database" "$work/clean.log"
+status=$?
+line=$(tail -n 1 "$work/clean.log")
+if [ $status -eq 0 ] && [[ $line == "CLOCK TRUNK PASS "* ]]; then
+    echo "clean: passed as it must: $line"
+else
+    echo "clean: did not pass (exit $status): $line"
+    failures=$((failures + 1))
+fi
+
+# Each fault is planted on one trunk net of a copy. The check must fail on that net for the fault's reason, which
+# the clean run must not show for it: narrow segments, no rule, or no wire.
+declare -A reasons=(
+    [narrowed]='[0-9]+ of [0-9]+ segments under twice the default width'
+    [unruled]='no non-default rule'
+    [unrouted]='not routed'
+)
+for fault in narrowed unruled unrouted; do
+    if ! FAULT=$fault INPUT=$database OUTPUT=$work/$fault.odb openroad_run $here/trunk_fault.tcl \
+            > "$work/$fault.plant.log" 2>&1 || ! grep -q '^planted ' "$work/$fault.plant.log"; then
+        echo "$fault: the fault could not be planted (see $work/$fault.plant.log)"
+        failures=$((failures + 1))
+        continue
+    fi
+    net=$(sed -n 's/^planted .* on //p' "$work/$fault.plant.log")
+    check "$work/$fault.odb" "$work/$fault.log"
+    status=$?
+    line=$(tail -n 1 "$work/$fault.log")
+    net_line=$(grep -F "trunk net FAIL $net (" "$work/$fault.log")
+    clean_line=$(grep -F "trunk net FAIL $net (" "$work/clean.log")
+    if [ $status -ne 0 ] && [[ $line == "CLOCK TRUNK FAIL "* ]] && grep -qE "${reasons[$fault]}" <<< "$net_line" \
+            && ! grep -qE "${reasons[$fault]}" <<< "$clean_line"; then
+        echo "$fault: failed as it must on $net: $net_line"
+    else
+        echo "$fault: did not fail as it must on $net (exit $status): ${net_line:-no line for the net}"
+        failures=$((failures + 1))
+    fi
+    echo "    $line"
+done
+
+if [ $failures -ne 0 ]; then
+    echo "CLOCK TRUNK BAD INPUTS FAIL $failures of 4 runs not as expected ($database)"
+    exit 1
+fi
+echo "CLOCK TRUNK BAD INPUTS PASS the clean database passed and each of 3 bad inputs failed ($database)"
