@@ -14,7 +14,8 @@ endif
 export NUM_KEYERS
 
 .PHONY: ci bench place early check-floorplan check-faults signoff signoff-run own-checks scan-shift reset-xcheck bist-netlist \
-    check-own-faults electromigration check-electromigration-faults clock-trunk check-trunk-faults
+    check-own-faults electromigration check-electromigration-faults clock-trunk check-trunk-faults \
+    check-views check-views-faults
 
 # A run passes on SIGNOFF PASS, OPEN or PARTIAL, as its last line states, and fails on FAIL, ERROR or no verdict.
 define signoff_run
@@ -59,7 +60,7 @@ own-checks: scan-shift reset-xcheck bist-netlist
 # A clean build to GDS and its views, the whole sign-off with its figures recorded in runs/signoff.csv, and the
 # project's own checks on the final layout, each with its bad inputs. Every step runs and records its result.
 SIGNOFF_STEPS := signoff-run scan-shift reset-xcheck bist-netlist check-own-faults electromigration \
-    check-electromigration-faults clock-trunk check-trunk-faults
+    check-electromigration-faults clock-trunk check-trunk-faults check-views check-views-faults
 SIGNOFF_RESULTS := build/signoff/steps
 
 signoff:
@@ -93,6 +94,12 @@ clock-trunk:
 
 check-trunk-faults:
 	tests/own_checks/trunk_fault.sh build/final/final.odb
+
+check-views:
+	python3 scripts/check_views.py build/views
+
+check-views-faults:
+	tests/views_faults/run.sh build/views
 
 # continuous integration
 # Every step runs to its end and records its result, so that one failure hides no other. The bench and its

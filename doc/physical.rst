@@ -82,7 +82,9 @@ Pins
      - south
      - within the widened gap after the first column
 
-Signal pins are on Metal2 and Metal4 (vertical edges on Metal3).
+Pins on the north and south edges may use Metal2 or Metal4, and pins on the
+west and east edges use Metal3.
+In the final layout of a42feab, every pin on the south edge is on Metal2.
 
 Clocks
 ------
@@ -125,7 +127,10 @@ TopMetal2 belongs to the chip and carries nothing of the block.
 The chip feeds each rail at five taps on the horizontal centreline, at
 x = (i + 0.5) W/5 for a die width W, and these taps are the only sources in
 sign-off.
-A TopMetal1 pair, 16 um wide with 4 um spacing, stands every tenth of the
-die's width, so every other pair serves a tap site.
+A TopMetal1 pair, 16 um wide with 4 um spacing, stands every twentieth of the
+die's width, so every fourth pair serves a tap site.
+At every tenth, the first routed layout drew 0.29 mA from a Metal1 rail beside
+a via stack, 0.66 mA/um against the 0.48 mA/um allowed at the workload's
+current, and the pitch was halved.
 Current leaves a tap on its TopMetal1 strap and reaches the other pairs over
 the Metal5 straps, which run every five rows.

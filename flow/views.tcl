@@ -28,7 +28,9 @@ switch $::env(VIEW) {
         write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
         write_verilog $out_dir/$top.v
         foreach corner {slow typ fast} {
+            # A copy keeps its source's date, which would leave make remaking the view every time.
             file copy -force $final_dir/$corner.spef $out_dir/${top}_$corner.spef
+            file mtime $out_dir/${top}_$corner.spef [clock seconds]
         }
     }
     liberty {

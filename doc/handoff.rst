@@ -1,0 +1,240 @@
+Donousa-ME hand-off views
+=========================
+
+The block is handed to chip integration as its final layout together with
+the views that the chip's flow reads: an abstract, the netlist, parasitics,
+a timing model for each corner and the constraints of each mode.
+The flow makes every view from the final database
+(``build/final/final.odb``), and none is kept in the repository.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - layout
+     - ``build/final/donousa_me.gds``
+     - ``make -C flow final``
+   * - abstract
+     - ``build/views/donousa_me.lef``
+     - ``make -C flow views``
+   * - netlist
+     - ``build/views/donousa_me.v``
+     - ``make -C flow views``
+   * - parasitics
+     - ``build/views/donousa_me_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - ``make -C flow views``, copied from the final stage's extraction
+   * - timing model
+     - ``build/views/donousa_me_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``make -C flow views``
+   * - constraints
+     - ``build/views/donousa_me_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - ``make -C flow views``
+
+``make -C flow`` builds the layout and the views together.
+The views are made again when the final database, ``flow/views.tcl`` or a
+constraints file changes in content.
+Each timing model and each constraints file is written by an OpenROAD
+session of its own, which leaves its log in ``build/views``.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM
+     - Parasitics
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - extracted capacitance times 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - extracted
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - extracted capacitance times 0.88
+
+Setup is closed at the slow corner, and hold at the slow and fast corners.
+The kit's extraction rules are nominal only, so the slow and fast
+parasitics scale the extracted capacitance.
+The SRAM's fast view is characterized at -55 C.
+
+Each timing model is written in a session that loads its own corner alone.
+With several corners loaded, the fast model takes the slow corner's
+delays, which would hide hold misses at the chip level.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints read
+     - ``clk`` period
+     - ``reg_clk`` period
+     - Pins held
+   * - ``func``
+     - ``constraints/func.sdc``
+     - 7.142 ns
+     - 40 ns
+     - ``scan_en`` and ``test_mode`` low
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - 40 ns
+     - 40 ns
+     - ``scan_en`` and ``test_mode`` high
+   * - ``bist``
+     - ``constraints/func.sdc``, then ``constraints/bist.sdc``
+     - 7.142 ns
+     - 40 ns
+     - as in ``func``, and ``test_mbist_enable`` high
+
+OpenSTA writes each mode's file from these sources with the typical corner
+loaded and both clocks propagated.
+The port budgets of the interface document are referenced to a register
+clock pin near the mean clock arrival of the layout (``-reference_pin``),
+so the files apply to the block's own netlist and parasitics.
+
+Timing model
+------------
+
+The model is written by OpenSTA's ``write_timing_model`` from the routed
+database, the corner's parasitics and ``constraints/func.sdc``, so it
+describes functional operation.
+Scan shift and BIST are timed at the chip level on the netlist, its
+parasitics and the constraints of their mode.
+
+Both clocks are propagated through the routed tree from their ports, and
+their source latency is set to 0.
+Every arc therefore starts at the block's clock port and includes the
+tree's latency.
+The clock ports carry that latency as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, and the chip adds its own latency up to the
+port.
+An input whose path to its register is shorter than the tree's latency to
+that register has a negative setup and a positive hold, as the source
+inputs have.
+
+The constraints' driving cell (``sg13g2_buf_2`` on every input) is left
+out while the model is made, so that the arcs do not count a driver that
+the chip provides.
+Setup and hold are single values, and clock-to-output arcs are tables over
+the output load.
+
+The model holds no setup and hold, or no clock-to-output arc, for these
+ports:
+
+* ``rst_n``, ``reg_rst_n`` and ``test_mbist_enable`` are asynchronous and
+  enter through synchronizers. The constraints bound them to one period of
+  their clock and drop their hold, so the model holds a setup arc alone.
+* ``scan_en`` and ``test_mode`` are static.
+* ``reg_wdata[15:12]`` and ``reg_rdata[15]``, ``[13]`` and ``[12]`` are
+  unconnected or tied, since no register holds those bits and they read 0.
+* ``VDD`` and ``VSS`` are listed as plain pins.
+
+Abstract and layers
+-------------------
+
+The abstract is the macro ``donousa_me`` of class ``BLOCK``, with the size
+of the die.
+It is written with ``-bloat_occupied_layers``, so every layer that the
+block uses is an obstruction across the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+   * - Metal1
+     - cell pins and the supply rails
+   * - Metal2 to Metal5
+     - signal and clock routing, and the signal pins
+   * - Metal5
+     - horizontal supply straps, and stripes across the SRAMs
+   * - TopMetal1
+     - vertical supply straps, which are the ``VDD`` and ``VSS`` pins
+   * - TopMetal2
+     - nothing, since it belongs to the chip
+
+Signals use Metal1 to Metal5.
+The supply pins are the grid's vertical TopMetal1 straps, 16 um wide, in
+pairs every twentieth of the die's width.
+The chip feeds each rail from its TopMetal2 straps at five taps on the
+block's horizontal centreline, at x = (i + 0.5) W/5 for a die width W, as
+the physical plan specifies.
+
+Figures of the current views
+----------------------------
+
+The figures below were read from ``build/views`` as built from commit
+a42feab by ``make -C flow``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - File
+   * - abstract size
+     - 2,308.8 x 1,406.16 um, as the die in ``build/final/final.def``
+     - ``donousa_me.lef``
+   * - obstructions
+     - Metal1 to TopMetal1, from y = 0 to 1,402.6 um
+     - ``donousa_me.lef``
+   * - signal pins
+     - Metal3 on the west and east edges, Metal2 on the south edge
+     - ``donousa_me.lef``
+   * - ``clk`` tree latency, min and max
+     - 0.999 and 2.490 ns slow, 0.670 and 1.671 ns typical, 0.473 and
+       1.187 ns fast
+     - ``donousa_me_*.lib``
+   * - ``reg_clk`` tree latency, min and max
+     - 0.447 and 0.478 ns slow, 0.294 and 0.320 ns typical, 0.201 and
+       0.226 ns fast
+     - ``donousa_me_*.lib``
+   * - setup and hold of the 276 source inputs at the slow corner
+     - setup -1.099 to -0.011 ns, hold 0.716 to 1.393 ns
+     - ``donousa_me_slow.lib``
+
+The final database of that build misses setup at the slow corner (worst
+slack -0.221 ns in ``build/final/summary.txt``), so these views come from a
+layout that is not signed off.
+
+Rebuilding and checking
+-----------------------
+
+The views are rebuilt with::
+
+    make -C flow views
+
+and checked with::
+
+    python3 scripts/check_views.py
+    tests/views_faults/run.sh
+
+The check reads ``build/views`` and the die area in
+``build/final/final.def``, and prints a line for each check and a last
+line ``VIEWS PASS`` or ``VIEWS FAIL``.
+It requires every file, the same ports with the same directions in the
+abstract, the netlist, each model and each parasitics file, ``VDD`` and
+``VSS`` on TopMetal1 alone, nothing on TopMetal2, and the size of the die.
+Each model must carry its own corner's voltage, a clock arc on every output
+and setup and hold on every data input.
+Clock latency, clock-to-output delay and the setup-plus-hold window of every
+port must grow from the fast corner to the slow one, and each constraints
+file must give both clocks the periods of its mode.
+The fault script plants a fast model written with the slow delays, an
+abstract without one pin, a constraints file with a wrong period and a cut
+model, and passes only if the check fails each of them for that reason and
+passes the clean views.
