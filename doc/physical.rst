@@ -98,6 +98,11 @@ eight sinks.
 The trunk, from the root to the level above the leaf buffers, is routed at
 double width and double spacing, which the derating of the requirements
 calls for.
+The clock tree stage gives the rule to the nets that feed only buffers and
+clock gates, and the ECO round adds the nets whose other loads are the tree
+builder's dummy inverters, which have no output.
+The router narrows a trunk wire to the default width over its last few
+microns to a pin.
 
 The macros' clock pins are taken off the tree before it is built and are
 driven afterwards from a higher net of their clock's tree, so that they lead

@@ -14,7 +14,7 @@ The record of each run that decided something is named in the last column.
      - TNS (ns)
      - Hold WNS (ns)
      - Overflow
-     - DRC
+     - 0
      - Cell area (um2)
      - Record
    * - Trial synthesis
@@ -143,3 +143,30 @@ The record of each run that decided something is named in the last column.
      - 0
      - 708,483
      - Second sign-off
+   * - Third build, ECO with a 0.75 ns slew clamp
+     - ECO round, stopped in global routing
+     -
+     -
+     -
+     -
+     -
+     -
+     - Third sign-off
+   * - Third build, to GDS
+     - GDS, ECO round
+     - -0.221
+     - -0.657
+     - 0.038
+     - 0
+     - 0
+     - 709,156
+     - Third sign-off
+   * - Third sign-off
+     - whole sign-off, recorded
+     - -0.043
+     - -0.063
+     - 0.070
+     - 0
+     - 0
+     - 709,156
+     - Third sign-off

@@ -1,16 +1,16 @@
 name,figure,value
 donousa_me,bench_latency_cycles,25
 donousa_me,bench_pixels_per_cycle,1
-donousa_me,cell_area_um2,708483
+donousa_me,cell_area_um2,709156
 donousa_me,core_area_um2,3.21566e+06
 donousa_me,die_area_um2,3.24654e+06
-donousa_me,excepted_endpoints,12828
+donousa_me,excepted_endpoints,12832
 donousa_me,exceptions,19
-donousa_me,hold_slack_ns,0.079537
+donousa_me,hold_slack_ns,0.070285
 donousa_me,max_delays_ns,47.142
 donousa_me,period_ns,7.142
-donousa_me,power_mw,96.615
-donousa_me,setup_slack_ns,-0.040636
+donousa_me,power_mw,96.6923
+donousa_me,setup_slack_ns,-0.042886
 donousa_me,synth_cells,39917
-donousa_me,timed_endpoints,49794
-donousa_me,wire_length_um,2.38158e+06
+donousa_me,timed_endpoints,49796
+donousa_me,wire_length_um,2.38484e+06
