@@ -47,7 +47,7 @@ proc repair_design_with_test_pins {} {
     set_case_analysis 0 $test_pins
 }
 
-# standard-cell and macro area over the core, as the utilization counts them
+# standard-cell and macro area over the core, as sign-off counts the utilization: fill cells aside
 proc area_summary {} {
     set block [ord::get_db_block]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -56,6 +56,7 @@ proc area_summary {} {
     set cells 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master isFiller]} continue
         set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]

@@ -1,34 +1,10 @@
-# Cells and their area over the core, as sign-off counts them: fill cells aside, macros in the utilization.
-proc placed_summary {} {
-    set block [ord::get_db_block]
-    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-    set macro_area 0.0
-    set cell_area 0.0
-    set cells 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isFiller]} continue
-        set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-        if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
-        } else {
-            set cell_area [expr {$cell_area + $area}]
-            incr cells
-        }
-    }
-    set core [$block getCoreArea]
-    set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-    return [format "%d cells, cell area %.0f um2, macro area %.0f um2, utilization %.1f%%" $cells $cell_area \
-        $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-}
-
 # area, slack at both corners and electrical violations, for a stage's summary
 proc timing_summary {path} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     set electrical [sta::redirect_string_end]
     set summary [open $path w]
-    puts $summary [placed_summary]
+    puts $summary [area_summary]
     foreach corner {slow fast} {
         puts $summary [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
             [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
