@@ -221,6 +221,30 @@ them with 2,157 um in all, and this piece lies 2.6 um from its pin.
 Its planted faults, a trunk net narrowed, one without the rule and one unrouted, each failed it, but the
 bad-input test fails as a whole because the clean database does not pass.
 
+A targeted ECO after the run
+----------------------------
+
+A scripted trial on the ECO round's database resized the drivers of every slew and capacitance miss and
+every stage over 0.75 ns of slew on a failing setup path, seven cells from ``buf_1`` to ``buf_2``,
+``inv_1`` to ``inv_2`` and the like, legalized them and rerouted the 15 nets whose pins moved.
+``signoff run --only slack,clocks,electrical,routing`` on that database found no setup miss, no capacitance
+miss and no slew miss on the ``test_mode`` net, but the trial was not kept.
+
+.. code-block:: text
+
+   fail hold/func/fast_1p32V_m40C: -0.030835 ns (at least 0), g_keyer[2].u_delay_line.write_word[11]$_DFF_PN0_/Q
+        to u_program_delay.u_bist_engine.bist_fail$_DFF_PN0_/SCD; 3 of 11442 endpoints miss
+   fail slew/func/slow_1p08V_125C: 4 pins over; worst g_keyer[1].u_delay_line.u_ram_low.u_macro/A_DIN[8]
+        0.6141 ns (at most 0.5952)
+   fail opens: 192 of 42389 signal nets open: clknet_0_clk (clkbuf_1_1_0_clk/A on Metal1 at 1545.890
+        705.175 um does not reach clkbuf_0_clk/X), ...
+   fail rules/Min_Area/Metal3: 201 in routing/violations.txt: clknet_0_clk at 1545.600 704.340 um, ...
+
+The detailed router, run on a routed database, tore up and rebuilt pieces of 192 trunk nets that it had not
+been asked to route, and left them open, as in the first sign-off's ECO round.
+A repair on the routed layout therefore has to route every trunk net afresh, as the ECO round does, which
+moves the clock arrivals and with them hold.
+
 Not checked
 -----------
 
