@@ -224,9 +224,10 @@ bad-input test fails as a whole because the clean database does not pass.
 A targeted ECO after the run
 ----------------------------
 
-A scripted trial on the ECO round's database resized the drivers of every slew and capacitance miss and
-every stage over 0.75 ns of slew on a failing setup path, seven cells from ``buf_1`` to ``buf_2``,
-``inv_1`` to ``inv_2`` and the like, legalized them and rerouted the 15 nets whose pins moved.
+A trial script, which is not part of the flow, took the ECO round's database and resized the drivers of
+every slew and capacitance miss and every stage over 0.75 ns of slew on a failing setup path, seven cells
+from ``buf_1`` to ``buf_2``, ``inv_1`` to ``inv_2`` and the like, legalized them and rerouted the 15 nets
+whose pins moved.
 ``signoff run --only slack,clocks,electrical,routing`` on that database found no setup miss, no capacitance
 miss and no slew miss on the ``test_mode`` net, but the trial was not kept.
 
