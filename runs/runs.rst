@@ -14,7 +14,7 @@ The record of each run that decided something is named in the last column.
      - TNS (ns)
      - Hold WNS (ns)
      - Overflow
-     - 0
+     - DRC count
      - Cell area (um2)
      - Record
    * - Trial synthesis

@@ -74,3 +74,16 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 36
+
+# Outline at 56% utilization: the frozen design's 636,310 um2 of placed cells and twelve macros of
+# 96,267 um2 need a core of 3.20 mm2, a die of about 3.23 mm2 at the macro row's width, and the goal
+# leaves 1.5% for rounding the outline to macro columns and rows.
+[[goal]]
+figure = "die_area_um2"
+max = 3280000
+
+# the sustained run carries 1080p59.94 at one pixel per cycle, active video in 89% of its cycles, so that
+# its power is the peak
+[[goal]]
+figure = "bench_active_cycles_pct"
+min = 89
