@@ -301,7 +301,8 @@ estimate_parasitics -placement
 
 # Trunk nets, from the root to the level above the leaf buffers, feed only buffers and clock gates. They
 # take double width and spacing. The clock ports' own nets keep the default rule, since their pins stand one
-# track from their neighbours.
+# track from their neighbours. The tree builder balances some trunk nets with inverters whose outputs are
+# left open, and such a dummy load does not make a net a leaf net.
 set clock_ports [lmap port {clk reg_clk} {[$block findBTerm $port] getNet}]
 set trunk {}
 set pending $clock_ports
@@ -319,7 +320,8 @@ while {[llength $pending]} {
                     lappend next [$output getNet]
                 }
             }
-        } else {
+        } elseif {![regexp {^sg13g2_inv_[0-9]+$} [$master getName]] ||
+                [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
             set leaf 1
         }
     }

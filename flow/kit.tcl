@@ -35,15 +35,34 @@ proc prepare_timing {} {
     # leaves the shift paths to hold repair.
     read_constraints constraints/func.sdc
 
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    # Wire resistance and capacitance come from a fit to the kit's extraction of the routed layout
+    # (scripts/correlation), since the platform's values put Metal5 at half its extracted capacitance and
+    # Metal2 and Metal3 at several times their resistance. The clock keeps the platform's estimate, with which
+    # the tree's settings were chosen.
+    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1E-10
+    set_layer_rc -layer Metal2 -resistance 4.4E-04 -capacitance 1.28E-04
+    set_layer_rc -layer Metal3 -resistance 4.4E-04 -capacitance 1.47E-04
+    set_layer_rc -layer Metal4 -resistance 4.4E-04 -capacitance 1.49E-04
+    set_layer_rc -layer Metal5 -resistance 4.4E-04 -capacitance 1.82E-04
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -via $via -resistance 2.0E-02
+    }
+    set_layer_rc -via TopVia1 -resistance 4.0E-03
+    set_layer_rc -via TopVia2 -resistance 2.2E-04
+    set_wire_rc -signal -resistance 9.4E-04 -capacitance 1.68E-04
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 }
 
 # Case analysis makes scan_en and test_mode constant, and the resizer leaves constant nets alone. Both are freed
 # while the electrical repair buffers them, and held again for timing.
+#
+# Every electrical repair keeps a fifth of each slew and capacitance limit in hand. Routed wires grew a repair
+# buffer's load from under 300 fF to 407 fF, and the antenna diodes that come after the last repair added
+# slew to the test_mode net.
 proc repair_design_with_test_pins {} {
     set test_pins [get_ports {scan_en test_mode}]
     unset_case_analysis $test_pins
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 20
     set_case_analysis 0 $test_pins
 }
 

@@ -13,25 +13,58 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# The gaps between the macro columns hold no cells, so Metal2 there needs no room for pin access. Every
+# channel's nets reach the centre band through these gaps, and with Metal2 held back as elsewhere they
+# overflowed and sent nets round the far gap, up to 1.5 mm out of their way.
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set middle [expr {[[$block getDieArea] yCenter]}]
+set columns {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend columns [$box xMin] [$box xMax]
+    if {[$box yCenter] < $middle} {
+        lappend south_tops [$box yMax]
+    } else {
+        lappend north_bottoms [$box yMin]
+    }
+}
+set edges [lsort -integer -unique [dict keys $columns]]
+set core [$block getCoreArea]
+set south_top [tcl::mathfunc::max {*}$south_tops]
+set north_bottom [tcl::mathfunc::min {*}$north_bottoms]
+foreach left_edge [lrange $edges 0 end-1] right_edge [lrange $edges 1 end] {
+    set gap_left [tcl::mathfunc::max {*}[dict get $columns $left_edge]]
+    foreach {bottom top} [list [$core yMin] $south_top $north_bottom [$core yMax]] {
+        set region [lmap value [list $gap_left $bottom $right_edge $top] {expr {double($value) / $dbu}}]
+        set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.15
+        puts "Metal2 adjustment 0.15 over $region"
+    }
+}
+
 # Global routing stops on overflow, so a database past this point has none.
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 timing_summary $out_dir/global_route.txt
 
-# Nets that the macros make detour reach their real length only now, so the electrical repair runs again on
-# the global routes. Timing is repaired on extracted parasitics in the next stage, since setup reads about
-# 0.6 ns worse here than after extraction.
-repair_design_with_test_pins
+# antennas on the global routes, ahead of the repairs so that these see the diodes
+repair_antennas sg13g2_antennanp -iterations 5
+check_placement -verbose
+
+# Nets between the channels and the centre band reach their real length only now, so the electrical and
+# setup repairs run again on the global routes. On the worst hundred nets of the last build, the extracted
+# load exceeded the global route's by a median 27%, about 0.2 ns on a path with two such stages, and the
+# setup margin covers that.
 global_route -start_incremental
+repair_design_with_test_pins
+repair_timing -setup -setup_margin 0.25
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 3 \
-    > $out_dir/global_route_setup.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $out_dir/global_route_setup.txt
 timing_summary $out_dir/global_route_repaired.txt
-
-# antennas on the global routes
-repair_antennas sg13g2_antennanp -iterations 5
 check_placement -verbose
 
 # detailed routing
