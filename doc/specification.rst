@@ -496,3 +496,60 @@ A stopped run issues no operation after edge a + 1, then passes through
 the same idle cycles as a complete run.
 The keyers' clock gates are held open from the hold until the edge at
 which the delay lines restart.
+
+Verification
+------------
+
+The self-checking testbench drives the source buses and the register port
+from its own host and compares every output edge with a predictor built on
+the reference model.
+Each run is named by its ``+test`` plusarg.
+The twelve buses of a run share one raster, each delayed by an offset that
+the run sets, and carry random values in blanking.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Active pixels
+     - Line (cycles)
+     - Lines
+     - Vertical blanking (cycles)
+   * - ``workload``
+     - 1,920
+     - 2,076
+     - 10
+     - 560
+   * - ``bist``
+     - 128
+     - 144
+     - 8
+     - 560
+   * - ``crosspoint``, ``settings``, ``register_port``
+     - 64
+     - 80
+     - 2
+     - 560
+   * - every other run
+     - 64
+     - 80
+     - 4
+     - 560
+
+The workload run is the peak workload from which sign-off takes the
+block's power, averaged over the whole simulation.
+Its line is that of 1080p59.94 at 140 MHz.
+Every source carries a new random pixel on every edge, with the four key
+buses over the full 10-bit range.
+The four keyers are on with unshaped fills, the divide-out is on and every
+path has a delay of 4.
+MIX is 300 from the update-now that ends the set-up, and a commit steps it
+to 430 at the next frame start.
+The raster runs from the first clock edge, so the resets and the register
+set-up fall in line 0 of frame 0, and the run ends 400 cycles into frame 1.
+The bench counts the edges at which every source is valid over the whole
+run and prints the share as ``FIGURE active_cycles_pct``.
+The specification's limit for it is 89%.
+The workload run measures 19,599 of 21,720 edges (90.23%) in 155.1 us.
+Its settings are in place from edge 1,592, and the keyers are off before
+it.

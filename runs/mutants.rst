@@ -54,7 +54,65 @@ strengthened bench.
      - survived
 
 Survivors 3 and 104 still stand in the run of the final commit, which met both bars.
-Survivor 104 changes no output.
-Its extra writes land only in the idle cycles around the BIST enables' switching, and every word they leave is
-older than the restart at the release, so the delay line outputs the blank word in its place.
-No bench test was found that can show it at the ports, and none was added that cannot fail.
+
+Survivor 104
+------------
+
+The mutant keeps port A of the low macro in keyer 1's delay line enabled while the BIST holds the macros.
+While the BIST enables are high the macro takes the BIST pins and ignores the functional ones, so the extra
+writes land only where the hold is up and the BIST enables are low.
+These are the two cycles before the BIST enables rise, the cycles from their fall to the release, which last
+as long as ``test_mbist_enable`` stays high after ``test_mbist_done``, and the restart edge at which the port
+enable returns, after a release or at the first gate opening after a core reset.
+A word written before the enables rise is overwritten by the first March C- element before any BIST read.
+Every other extra word is older than the restart that ends the hold, so the fill count turns it into the
+blank word.
+No output and no BIST result can therefore differ.
+What the mutant does change is a rule at the macro pins, since it writes in the cycles before and after the
+BIST enables switch, which the Memory BIST section of the specification requires to be idle on both ports.
+The kit's model of the macro does not check that rule, and the bench sees only the ports.
+
+The mutant was reproduced in a scratch copy of the RTL outside the repository, in keyer 1's delay line
+alone, with a count of its extra writes.
+All twelve runs passed on it, and a hash of every output port at every edge was the same as on the real RTL.
+In the ``bist`` run it made 250 extra writes.
+A further stimulus was run on both copies, with keyer 1 on at delays of 1 to 511, fourteen BIST enable
+pulses of 1 to 3,000 cycles, keyer 1 turned off during a hold and a core reset during a hold.
+It made 729 extra writes, and the outputs were again the same at every edge.
+That stimulus was not added to the bench, because it cannot fail on this mutant.
+Only a check at the macro pins can catch it, for example a model of the macro that fails on a port access
+within a cycle of its BIST enables switching.
+
+The run of the bench in this change
+-----------------------------------
+
+``signoff run signoff/donousa_me.toml --only lock,design,bench,mutants`` was run on the bench in this change,
+whose workload run now carries the 1080p59.94 line.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 21 s
+   PASS  mutants      2 of 2 items passed, 88 s
+           note: survivor 104 (control): rtl/me_delay_line.sv:73: g_keyer[0].u_delay_line.u_bist_engine.port_enable
+           stuck at 1 in 'port_enable && !write_pointer[8]', in the logic of g_keyer[0].u_delay_line.write_enable_low
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Run of the final commit
+     - Run of the bench in this change
+   * - all modules
+     - 26 of 30
+     - met, survivor 3
+     - 30 of 30 (100%), mutants 3 and 10 proved equivalent
+   * - control logic
+     - 14 of 20
+     - met, survivor 104
+     - 19 of 20 (95%), survivor 104
+
+Survivor 104 stands, for the reason above.
+Mutant 3 was proved equivalent again, and so was mutant 10, the mix's ``product_base_c`` without its reset.
+Both were replaced by new draws, which were caught.
+Coverage, gate-level simulation and the rest of sign-off were not part of this run.

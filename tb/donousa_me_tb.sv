@@ -232,6 +232,7 @@ module donousa_me_tb;
     int line_pixels = 0;
     longint total_pixels = 0;
     longint total_cycles = 0;
+    int active_cycles = 0;
     int latency_max = -1;
     int latency_count = 0;
     int latency_wrong = 0;
@@ -441,6 +442,7 @@ module donousa_me_tb;
         forever begin
             @(posedge clk);
             cycle = cycle + 1;
+            if (&src_valid) active_cycles++;
             #(SOURCE_DELAY_NS);
             drive_sources(cycle + 1);
         end
@@ -916,6 +918,11 @@ module donousa_me_tb;
                 error($sformatf("%0d of %0d frames left with a latency other than %0d",
                                 latency_wrong, latency_count, 17 + 2 * num_keyers));
         end
+        if (test_name == "workload") begin
+            $display("run workload: every source valid at %0d of %0d edges, %0.1f ns simulated", active_cycles, cycle,
+                     $realtime);
+            $display("FIGURE active_cycles_pct %0.2f", 100.0 * real'(active_cycles) / real'(cycle));
+        end
         errors += predictor.errors;
         if (errors == 0) begin
             $display("BENCH PASS");
@@ -929,27 +936,23 @@ module donousa_me_tb;
     // runs
     task automatic run_workload();
         int frame;
+        int swap;
         for (int b = 0; b < NUM_BUSES; b++) sources.legal(b);
         for (int i = 0; i < 4; i++) sources.full(3 + 2 * i);
-        raster_active = 128;
-        raster_hblank = 16;
-        raster_lines = 4;
-        raster_vblank = 560;
         host.set_background(0, 1, 300, 4, 4, 1'b1);
         for (int i = 1; i <= num_keyers; i++)
             host.set_keyer(i, 1'b1, 1'b0, (2 * i) % NUM_BUSES, (2 * i + 1) % NUM_BUSES, 40 + 10 * i,
                            12'h140 + 12'(i * 16), 4);
         update_now();
-        wait_frame(source_frame + 1);
-        wait_position(0, 40);
         throughput_on = 1'b1;
-        for (int f = 0; f < 6; f++) begin
-            write_register(ADDR_MIX, 16'(150 + 130 * f));
-            commit(frame);
-            wait_position(1, 0);
-        end
-        wait_frame(source_frame + 1);
-        wait_position(raster_lines, 0);
+        $display("run workload: settings in place at edge %0d", cycle);
+
+        // the mix steps at the next frame start, committed late in the frame to keep the polling short
+        write_register(ADDR_MIX, 16'd430);
+        swap = next_frame_start(cycle);
+        wait_edge(swap - 600);
+        commit(frame);
+        wait_edge(swap + 200);
         close_throughput();
         throughput_on = 1'b0;
         if (total_cycles == 0) error("no output line was counted");
@@ -1584,6 +1587,16 @@ module donousa_me_tb;
         random_state = 32'h9e37_79b9 ^ 32'(seed * 32'h0001_0003);
         for (int i = 0; i < test_name.len(); i++) random_state = random_state * 33 + 32'(test_name[i]);
         if (random_state == 0) random_state = 1;
+
+        // The workload runs the 1080p59.94 line at 140 MHz (2,076 cycles, 1,920 active) from the first edge,
+        // so its set-up falls in line 0 and the sources are valid in 90% of all its cycles.
+        if (test_name == "workload") begin
+            raster_active = 1920;
+            raster_hblank = 156;
+            raster_lines = 10;
+            raster_vblank = 560;
+        end
+
         start_run();
         case (test_name)
             "workload": run_workload();
