@@ -101,6 +101,31 @@ check-views:
 check-views-faults:
 	tests/views_faults/run.sh build/views
 
+# metal and Activ density of the final layout against the kit's maximum, before the chip's fill
+.PHONY: density check-density-faults
+
+density:
+	$${PYTHON_EXE:-python3} scripts/density/check_density.py build/final/donousa_me.gds --report build/reports/density.txt
+
+check-density-faults:
+	tests/density/run.sh build/final/donousa_me.gds
+
+# text reports of power, IR drop and electromigration from the whole sign-off run and the final database
+REPORTS ?= build/reports
+REPORTS_RUN ?= build/signoff/full
+
+.PHONY: reports check-reports-faults
+
+reports:
+	@mkdir -p $(REPORTS)
+	python3 scripts/reports/power.py $(REPORTS_RUN) $(REPORTS)/power.txt
+	python3 scripts/reports/ir_drop.py $(REPORTS_RUN) $(REPORTS)/ir_drop.txt
+	INPUT=build/final/final.odb CURRENTS=$(REPORTS_RUN)/ir REPORT=$(REPORTS)/electromigration.txt \
+	    openroad -python -no_splash -exit -threads 1 scripts/electromigration/check_em.py
+
+check-reports-faults:
+	tests/reports/run.sh $(REPORTS_RUN) build/final/final.odb
+
 # continuous integration
 # Every step runs to its end and records its result, so that one failure hides no other. The bench and its
 # mutants run beside the flow, and the checks of the placed design follow placement.

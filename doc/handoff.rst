@@ -238,3 +238,45 @@ The fault script plants a fast model written with the slow delays, an
 abstract without one pin, a constraints file with a wrong period and a cut
 model, and passes only if the check fails each of them for that reason and
 passes the clean views.
+
+Power, IR drop and electromigration reports
+-------------------------------------------
+
+The chip is handed the supply results at the peak workload as text
+reports, which ``make reports`` writes to ``build/reports`` from the whole
+sign-off run in ``build/signoff/full`` and the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Contents
+   * - ``power.txt``
+     - power of the sustained run ``+test=workload`` by clock, macros,
+       sequential and combinational logic, its simulated time and the
+       bench's share of active cycles, or a note that the run holds none
+   * - ``ir_drop.txt``
+     - static drop of each rail at the workload's power and at 1.25 times,
+       the worst pin's layer and location, and the current of each tap
+   * - ``electromigration.txt``
+     - the electromigration check's table by rail, layer and via type at
+       1.25 times the workload's current, and the segments it leaves out
+
+The electromigration report is written by the check itself and ends on the
+check's verdict line, so the two cannot disagree.
+It is written when the check fails as well, and ``make reports`` then
+fails.
+Each report is removed at the start of its run and fails with a non-zero
+exit when an input file or figure is missing, which
+``make check-reports-faults`` shows on planted bad inputs.
+The IR drop report compares the drop with the specification's limit and
+leaves the verdict to sign-off's own ``ir`` check.
+The integration notes give the figures of these reports for the chip.
+
+Constraints for the chip
+------------------------
+
+The chip's timer reads each mode's constraints file with the block's
+netlist and parasitics, or with the timing model in the block's place.
+What each file must contain for that use is held by the views check,
+described under Rebuilding and checking.

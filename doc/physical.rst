@@ -139,3 +139,59 @@ a via stack, 0.66 mA/um against the 0.48 mA/um allowed at the workload's
 current, and the pitch was halved.
 Current leaves a tap on its TopMetal1 strap and reaches the other pairs over
 the Metal5 straps, which run every five rows.
+
+Supply electromigration
+-----------------------
+
+Every supply wire and via must stay under 60% of the technology LEF's DC
+limit at 1.25 times the workload's current, which is 48% of the limit at
+that current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - DC limit
+     - Allowed at the workload's current
+   * - Metal1
+     - 1 mA/um
+     - 0.48 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 0.96 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.192 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.672 mA a cut
+   * - TopMetal1
+     - 15 mA/um
+     - 7.2 mA/um
+
+``scripts/electromigration/check_em.py`` reads the per-segment currents of
+the sign-off drop solve at the workload's power and finds each segment's
+shape in the final database.
+It divides the segment's current at 1.25 times by the shape's width, or by
+the cut count of a via.
+A segment from one shape of the grid to another is judged at the narrower
+of the two, and the SRAMs' Metal4 supply pins are judged as wires.
+``make electromigration`` runs the check, and ``make reports`` writes its
+table by rail, layer and via type to ``build/reports/electromigration.txt``.
+In the third sign-off run, on the final layout of a42feab, the highest
+share was 53.6% on a ``VDD`` Metal1 rail beside the via stack of tap 1, and
+every other layer stayed under 16%.
+
+Segments with an end only inside a standard cell's own supply pin are
+counted and not judged, because they belong to the library.
+Such a segment lies on the cell's rail inside the cell's own layout, which
+the library characterises and draws.
+It appears in the solve only because the drop solver's mesh joins the
+grid's rail through the pin shapes that overlap it.
+The third sign-off run had 47,932 such segments.
+The largest carried 0.164 mA at the workload's current between the ``VDD``
+pin stubs of a buffer and a scan flip-flop, 0.26 um wide, which meet on
+the rail 4.5 um west of the ``VDD`` via stack of tap 1.
+As a wire of the stubs' width it would reach 78.9% of the Metal1 limit at
+1.25 times, although the metal there is the rail and the stubs together.
+The report gives the largest segment of each rail with its cells.

@@ -2,7 +2,10 @@
 import argparse
 import os
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "donousa_me"
@@ -12,6 +15,16 @@ MODES = ("func", "shift", "bist")
 CLOCKS = ("clk", "reg_clk")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal1"
+
+# typical views that a plain timing session reads the hand-off constraints with, under $PDK_ROOT
+STANDALONE_LIBERTY = (
+    "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
+    "ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib",
+)
+STANDALONE_TIMEOUT = 600
+
+# commands that read or define Tcl code, which a hand-off constraints file must not hold
+CODE_COMMANDS = ("source", "proc", "load", "package", "namespace")
 
 # constraint files that each mode's view is written from, in the order flow/views.tcl reads them
 MODE_CONSTRAINTS = {"func": ["func"], "shift": ["shift"], "bist": ["func", "bist"]}
@@ -756,6 +769,94 @@ def check_sdc(views, mode):
                                          " and ".join(name + ".sdc" for name in MODE_CONSTRAINTS[mode]))
 
 
+# Tcl's source is replaced before the constraints are read. The sign-off command's helpers are installed on
+# this machine, so a source line would otherwise read them and hide what the chip's tools will miss.
+STANDALONE_SESSION = """\
+read_liberty {%(cells)s}
+read_liberty {%(macro)s}
+read_verilog {%(netlist)s}
+link_design %(top)s
+rename source {}
+proc source {args} {error "source $args: reads another file"}
+set procs [info procs]
+set namespaces [namespace children ::]
+if {[catch {read_sdc {%(sdc)s}} message]} {
+    puts "STANDALONE ERROR [string map {\\n { }} $message]"
+} else {
+    puts "STANDALONE READ"
+}
+foreach name [info procs] {
+    if {[lsearch -exact $procs $name] < 0} { puts "STANDALONE PROC $name" }
+}
+foreach name [namespace children ::] {
+    if {[lsearch -exact $namespaces $name] < 0} { puts "STANDALONE PROC $name" }
+}
+foreach clock [all_clocks] { puts "STANDALONE CLOCK [get_name $clock]" }
+exit
+"""
+
+
+def standalone_session(views, sdc):
+    """Reads one constraints file in a fresh OpenSTA session with the kit's typical Liberty and the netlist."""
+    sta = shutil.which("sta")
+    if sta is None:
+        raise ParseError("no sta on the PATH")
+    if not os.environ.get("PDK_ROOT"):
+        raise ParseError("PDK_ROOT is not set")
+    cells, macro = [os.path.join(os.environ["PDK_ROOT"], name) for name in STANDALONE_LIBERTY]
+    for path in (cells, macro):
+        if not os.path.isfile(path):
+            raise ParseError("no Liberty %s" % path)
+    script = STANDALONE_SESSION % {"cells": cells, "macro": macro, "netlist": os.path.abspath(views.path("v")),
+                                   "top": TOP, "sdc": os.path.abspath(sdc)}
+    with tempfile.TemporaryDirectory() as folder:
+        try:
+            result = subprocess.run([sta, "-no_init", "-no_splash"], input=script, cwd=folder, text=True,
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=STANDALONE_TIMEOUT)
+        except subprocess.TimeoutExpired:
+            raise ParseError("sta took over %d s" % STANDALONE_TIMEOUT)
+    return result.returncode, result.stdout.splitlines()
+
+
+def check_standalone(views, mode):
+    path = views.path("sdc", mode)
+    text = read_text(path)
+    problems = []
+    if "/opt/signoff" in text:
+        problems.append("names /opt/signoff")
+    code = ["%s at '%s'" % (line.split()[0], line[:50]) for line in sdc_lines(path)
+            if line.split()[0] in CODE_COMMANDS]
+    if code:
+        problems.append("Tcl code on %d %s: %s" % (len(code), "line" if len(code) == 1 else "lines", listing(code, 2)))
+    commands = sum(1 for _ in sdc_lines(path))
+
+    try:
+        status, output = standalone_session(views, path)
+    except ParseError as error:
+        return False, ", ".join(problems + ["cannot run the session: %s" % error])
+    messages = [line.strip() for line in output if re.match(r"\s*(Warning|Error)\b", line)]
+    errors = [line[len("STANDALONE ERROR "):] for line in output if line.startswith("STANDALONE ERROR ")]
+    procs = [line.split()[2] for line in output if line.startswith("STANDALONE PROC ")]
+    clocks = [line.split()[2] for line in output if line.startswith("STANDALONE CLOCK ")]
+    if status != 0:
+        problems.append("sta exited with %d" % status)
+    if errors:
+        problems.append("read_sdc stopped: %s" % errors[0][:160])
+    elif "STANDALONE READ" not in output:
+        problems.append("sta ended before read_sdc finished: %s" % (output[-1][:120] if output else "no output"))
+    if messages:
+        problems.append("%d %s: %s" % (len(messages), "message" if len(messages) == 1 else "messages",
+                                       "; ".join(message[:120] for message in messages[:2])))
+    if procs:
+        problems.append("defines %s" % listing(procs))
+    if sorted(clocks) != sorted(CLOCKS) and not errors:
+        problems.append("clocks %s after reading" % (" ".join(clocks) or "none"))
+    if problems:
+        return False, ", ".join(problems)
+    return True, "%d commands read alone by sta with the typical Liberty and the netlist, clocks %s, no warning" % (
+        commands, " and ".join(clocks))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against each other.")
     parser.add_argument("views", nargs="?", default=os.path.join(ROOT, "build", "views"))
@@ -782,6 +883,7 @@ def main():
         ("order setup and hold", check_order, "input", setup_hold_window),
     ]
     checks += [("sdc " + mode, check_sdc, mode) for mode in MODES]
+    checks += [("standalone " + mode, check_standalone, mode) for mode in MODES]
 
     failed = []
     for name, function, *details in checks:

@@ -16,6 +16,11 @@ lef_path = os.environ.get("TECH_LEF",
 nets = os.environ.get("NETS", "VDD VSS").split()
 scale = float(os.environ.get("CURRENT_SCALE", "1.25"))
 fraction = float(os.environ.get("LIMIT_FRACTION", "0.60"))
+report_path = os.environ.get("REPORT")
+
+# Remove an earlier report first, so that a run that cannot finish leaves none behind.
+if report_path and os.path.exists(report_path):
+    os.remove(report_path)
 
 
 def fail(reason):
@@ -105,6 +110,7 @@ def cut_count(via):
 
 wires = Index()
 vias = Index()
+cell_pins = Index()
 for name in nets:
     net = block.findNet(name)
     if net is None:
@@ -143,6 +149,9 @@ for name in nets:
                 xs = sorted(corner.x() / dbu for corner in corners)
                 ys = sorted(corner.y() / dbu for corner in corners)
                 wires.add((name, geometry.getTechLayer().getName()), (xs[0], ys[0], xs[1], ys[1]), kind)
+                if kind == "cell pin":
+                    cell_pins.add((name, geometry.getTechLayer().getName()), (xs[0], ys[0], xs[1], ys[1]),
+                                  (inst.getName(), inst.getMaster().getName()))
 
 
 def wire_width(box, x0, y0, x1, y1):
@@ -153,10 +162,26 @@ def wire_width(box, x0, y0, x1, y1):
     return min(box[2] - box[0], box[3] - box[1])
 
 
+# The cells whose supply pins hold a segment's ends, each end in the smallest pin shape that holds it, and the
+# narrowest of those shapes across the segment.
+def owners(name, layer, where):
+    cells, widths = [], []
+    for point in (where[:2], where[2:]):
+        found = cell_pins.find((name, layer), *point)
+        if found:
+            box, cell = min(found, key=lambda entry: (entry[0][2] - entry[0][0]) * (entry[0][3] - entry[0][1]))
+            widths.append(wire_width(box, *where))
+            if cell not in cells:
+                cells.append(cell)
+    return cells, min(widths) if widths else None
+
+
 # each segment against its layer's limit
 worst = {}
+groups = {}
 cell_segments = 0
 largest_cell_segment = (0.0, None, None)
+left_out = {name: [0, 0.0, None, None, None, None] for name in nets}
 segments = 0
 for name in nets:
     path = os.path.join(currents_dir, f"{name}.current.csv")
@@ -202,9 +227,14 @@ for name in nets:
                     cell_segments += 1
                     if milliamps / scale > largest_cell_segment[0]:
                         largest_cell_segment = (milliamps / scale, name, where)
+                    rail = left_out[name]
+                    rail[0] += 1
+                    if milliamps / scale > rail[1]:
+                        rail[1:] = [milliamps / scale, layer, where, *owners(name, layer, where)]
                     continue
                 density = milliamps / width
                 unit = "mA/um"
+                group = kind
             else:
                 candidates = []
                 for key in ((name, layer0, layer1), (name, layer1, layer0)):
@@ -221,24 +251,34 @@ for name in nets:
                 where = (x0, y0, x1, y1)
                 density = milliamps / cuts
                 unit = "mA/cut"
+                group = via_name
 
             ratio = density / limits[layer]
             if layer not in worst or ratio > worst[layer][0]:
                 worst[layer] = (ratio, density, unit, width, kind, name, where, milliamps / scale)
 
+            # worst of each rail, layer and kind of shape or via
+            group = (name, layer, group)
+            count = groups[group][-1] + 1 if group in groups else 1
+            if group not in groups or ratio > groups[group][0]:
+                groups[group] = (ratio, density, unit, width, where, milliamps / scale, count)
+            else:
+                groups[group] = groups[group][:-1] + (count,)
+
 if segments == 0:
     fail("no segment in the current files")
 
 failures = 0
-print(f"{'layer':10} {'current (mA)':>12} {'width or cuts':>14} {'density':>14} {'limit':>8} "
-      f"{'share at ' + format(scale, 'g') + 'x':>14}  worst segment")
+lines = [f"{'layer':10} {'current (mA)':>12} {'width or cuts':>14} {'density':>14} {'limit':>8} "
+         f"{'share at ' + format(scale, 'g') + 'x':>14}  worst segment"]
 for layer in sorted(worst, key=layer_order.index):
     ratio, density, unit, width, kind, name, where, milliamps = worst[layer]
     passed = ratio <= fraction
     failures += not passed
-    print(f"{layer:10} {milliamps:12.4f} {width:14g} {density:10.4f} {unit:6} {limits[layer]:6g} "
-          f"{100 * ratio:13.1f}%  {'PASS' if passed else 'FAIL'} {name} {kind} at "
-          f"({where[0]:.2f}, {where[1]:.2f})-({where[2]:.2f}, {where[3]:.2f})")
+    lines.append(f"{layer:10} {milliamps:12.4f} {width:14g} {density:10.4f} {unit:6} {limits[layer]:6g} "
+                 f"{100 * ratio:13.1f}%  {'PASS' if passed else 'FAIL'} {name} {kind} at "
+                 f"({where[0]:.2f}, {where[1]:.2f})-({where[2]:.2f}, {where[3]:.2f})")
+print("\n".join(lines))
 
 highest = max(worst, key=lambda l: worst[l][0])
 summary = (f"{segments} segments of {' '.join(nets)}, {cell_segments} inside cells' supply pins not judged "
@@ -246,5 +286,77 @@ summary = (f"{segments} segments of {' '.join(nets)}, {cell_segments} inside cel
            f"highest {100 * worst[highest][0]:.1f}% of the DC limit on {highest} at {scale:g} times the "
            f"workload's current, bar {100 * fraction:.0f}%")
 if failures:
-    fail(f"{failures} layers over the bar: {summary}")
-print(f"ELECTROMIGRATION PASS {summary}")
+    verdict = f"ELECTROMIGRATION FAIL {failures} layers over the bar: {summary}"
+else:
+    verdict = f"ELECTROMIGRATION PASS {summary}"
+
+
+def span(where):
+    return f"({where[0]:.2f}, {where[1]:.2f})-({where[2]:.2f}, {where[3]:.2f})"
+
+
+# the report, from the same figures as the verdict
+def write_report(path):
+    text = [
+        f"Supply electromigration of {' and '.join(nets)}",
+        "",
+        f"currents        {currents_dir}, the sign-off run's static solve at the workload's power",
+        f"database        {database_path}",
+        f"DC limits       {lef_path}, DCCURRENTDENSITY AVERAGE in mA/um for wires and mA a cut for vias",
+        f"judged at       {scale:g} times the workload's current, against {100 * fraction:.0f}% of the DC limit",
+        "",
+        "Worst segment of each rail, layer and kind of shape or via",
+        "",
+        f"{'rail':5} {'layer':10} {'shape or via':34} {'segments':>8} {'current (mA)':>12} "
+        f"{'at ' + format(scale, 'g') + 'x (mA)':>14} {'width or cuts':>13} {'density at ' + format(scale, 'g') + 'x':>19} "
+        f"{'limit':>6} {'share':>6} {'bar':>4}  result  worst segment",
+    ]
+    for name in nets:
+        for group in sorted((g for g in groups if g[0] == name),
+                            key=lambda g: (layer_order.index(g[1]), -groups[g][0], g[2])):
+            ratio, density, unit, width, where, milliamps, count = groups[group]
+            text.append(f"{name:5} {group[1]:10} {group[2]:34} {count:8d} {milliamps:12.4f} {milliamps * scale:14.4f} "
+                        f"{width:13g} {density:12.4f} {unit:6} {limits[group[1]]:6g} {100 * ratio:5.1f}% "
+                        f"{100 * fraction:3.0f}%  {'PASS' if ratio <= fraction else 'FAIL':6}  {span(where)}")
+    text += [
+        "",
+        "Shapes: grid is a rail or strap of the grid, via metal the metal of a grid via, macro pin an SRAM's supply",
+        "pin, and junction a segment from one shape of the grid to another, judged at the narrower of the two.",
+        "",
+        "Worst segment of each layer, both rails",
+        "",
+        *lines,
+        "",
+        "Not judged",
+        "",
+        "Segments with an end only inside a standard cell's own supply pin are counted and not judged. They lie on",
+        "the cell's rail inside its own layout, which the library characterises and draws, and the drop solver's",
+        "mesh reaches them through the pin shapes that overlap the grid's Metal1 rail.",
+        "The chip's TopVia2 and TopMetal2 are not part of the block's solve, whose sources are ideal on TopMetal1.",
+        f"The share below is what the largest would reach at {scale:g} times as a wire of the narrowest pin shape",
+        "that holds its ends. It is given for information, since the mesh joins the rail through those pin shapes",
+        "and the metal there is the rail and the pins together.",
+        "",
+        f"{'rail':5} {'segments':>8} {'largest (mA)':>12} {'at ' + format(scale, 'g') + 'x (mA)':>14}  "
+        f"{'layer':8} {'pin width':>9} {'share':>6}  {'segment':36} cells whose pins hold its ends",
+    ]
+    for name in nets:
+        count, milliamps, layer, where, cells, width = left_out[name]
+        if count:
+            share = f"{100 * milliamps * scale / width / limits[layer]:5.1f}%" if width else "     -"
+            text.append(f"{name:5} {count:8d} {milliamps:12.4f} {milliamps * scale:14.4f}  {layer:8} "
+                        f"{width or 0:9g} {share}  {span(where):36} "
+                        + ", ".join(f"{instance} ({master})" for instance, master in cells))
+        else:
+            text.append(f"{name:5} {0:8d}")
+    text += ["", verdict]
+    with open(path + ".part", "w") as file:
+        file.write("\n".join(text) + "\n")
+    os.replace(path + ".part", path)
+
+
+if report_path:
+    write_report(report_path)
+if failures:
+    fail(verdict[len("ELECTROMIGRATION FAIL "):])
+print(verdict)

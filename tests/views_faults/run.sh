@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 views=${1:-build/views}
-work=build/views_faults
+work=${2:-build/views_faults}
 top=donousa_me
 
 files="$top.lef $top.v"
@@ -102,6 +102,32 @@ plant_faults() {
     else
         echo "FAIL sdc_wrong_period: no create_clock of clk to change"
     fi
+
+    # the functional constraints reading the sign-off command's helper, as the committed sources do
+    fault_folder sdc_source_line ${top}_func.sdc
+    sed -E 's|^(current_design .*)$|\1\nsource /opt/signoff/sdc.tcl\nset clk_outside [at_mean_arrival clk]|' \
+        "$views/${top}_func.sdc" > "$work/sdc_source_line/${top}_func.sdc"
+    if grep -q "^source /opt/signoff/sdc.tcl" "$work/sdc_source_line/${top}_func.sdc"; then
+        check_fault sdc_source_line "standalone func" "source at 'source /opt/signoff/sdc\.tcl'.*read_sdc stopped"
+    else
+        echo "FAIL sdc_source_line: no current_design line to follow"
+    fi
+
+    # the helper called without its source, which only a session catches
+    fault_folder sdc_helper_call ${top}_bist.sdc
+    sed -E 's|^(current_design .*)$|\1\nset clk_outside [at_mean_arrival clk]|' \
+        "$views/${top}_bist.sdc" > "$work/sdc_helper_call/${top}_bist.sdc"
+    if grep -q "at_mean_arrival" "$work/sdc_helper_call/${top}_bist.sdc"; then
+        check_fault sdc_helper_call "standalone bist" 'invalid command name "at_mean_arrival"'
+    else
+        echo "FAIL sdc_helper_call: no current_design line to follow"
+    fi
+
+    # an exception on a register that the netlist does not hold
+    fault_folder sdc_unknown_pin ${top}_shift.sdc
+    { cat "$views/${top}_shift.sdc"; echo "set_false_path -to [get_pins {u_missing_register/D}]"; } \
+        > "$work/sdc_unknown_pin/${top}_shift.sdc"
+    check_fault sdc_unknown_pin "standalone shift" "pin 'u_missing_register/D' not found"
 
     # the typical Liberty cut off halfway
     fault_folder truncated_liberty ${top}_typ.lib

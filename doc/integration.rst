@@ -1,0 +1,403 @@
+Donousa-ME integration notes
+============================
+
+Donousa-ME is handed to the chip as one hard block, with its layout, an
+abstract, a netlist, parasitics, a timing model for each corner and the
+constraints of each mode.
+The views and their files are described in the hand-off views document.
+This document gives what the chip's floorplan, supply, clocks, timing and
+test must provide for the block.
+
+Figures name the run that made them.
+Those of the supply come from the third sign-off run, on the final layout
+of a42feab, as ``make reports`` writes them to ``build/reports``, and those
+of the views from the views built from a42feab.
+The block is not signed off, as the README's open items state.
+
+Placement
+---------
+
+The abstract is the macro ``donousa_me`` of class ``BLOCK``, 2,308.8 um
+wide and 1,406.16 um high, with its origin at the lower left corner.
+It states no symmetry and is placed in R0, which puts the pins on the sides
+below and the supply taps where the supply section gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``src_*``
+     - west
+     - Metal3
+     - y = 639.14 to 754.84
+   * - ``out_*``
+     - east
+     - Metal3
+     - y = 696.26 to 709.90
+   * - ``clk``, ``rst_n``, ``reg_*``, ``scan_*``, ``test_*``
+     - south
+     - Metal2
+     - x = 717.98 to 807.46
+   * - ``VDD``, ``VSS``
+     - across the block
+     - TopMetal1
+     - vertical straps, y = 3.56 to 1,402.6
+
+The abstract obstructs Metal1 to TopMetal1 over x = 0 to 2,308.8 um and
+y = 0 to 1,402.6 um, so the chip routes no signal across the block below
+TopMetal2.
+TopMetal2 carries nothing of the block and is free for the chip, which
+reaches the supply pins from it through TopVia2.
+
+Supply
+------
+
+The block's grid is Metal1 rails, horizontal Metal5 straps and vertical
+TopMetal1 straps, described in the physical plan.
+Its ``VDD`` and ``VSS`` pins are the TopMetal1 straps, 16 um wide, in pairs
+every twentieth of the block's width (115.44 um), with ``VSS`` to the west
+of ``VDD`` and 4 um between them.
+The abstract also lists two 16 um squares of ``VDD`` on TopMetal1 at
+x = 1,551.64 um, which are not tap sites.
+
+The chip feeds each rail at five taps on the horizontal centreline,
+y = 703.08 um, at the sites x = (i + 0.5) W/5 for i = 0 to 4 and the width
+W = 2,308.8 um.
+At each site the chip's TopMetal2 straps must reach the ``VDD`` strap in a
+16 um square centred 2 um east of the site, and the ``VSS`` strap in a
+16 um square centred 18 um west of it, with TopVia2 cuts inside those
+squares.
+These ten squares are the only sources of the sign-off drop solve.
+The two squares of a site lie 4 um apart at the same height, so a strap
+that crosses the other rail's square must carry no TopVia2 there.
+
+The current of each tap is the sum of the currents in the solve's
+segments that leave its square.
+Each rail's five taps add up to the workload's power over the 1.2 V
+supply (80.57 mA), against an even share of 16.12 mA a tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Site x (um)
+     - ``VDD`` square x (um)
+     - ``VSS`` square x (um)
+     - ``VDD`` (mA)
+     - ``VSS`` (mA)
+   * - 1
+     - 230.88
+     - 224.88 to 240.88
+     - 204.88 to 220.88
+     - 16.11
+     - 15.71
+   * - 2
+     - 692.64
+     - 686.64 to 702.64
+     - 666.64 to 682.64
+     - 15.98
+     - 15.66
+   * - 3
+     - 1,154.40
+     - 1,148.40 to 1,164.40
+     - 1,128.40 to 1,144.40
+     - 17.90
+     - 18.12
+   * - 4
+     - 1,616.16
+     - 1,610.16 to 1,626.16
+     - 1,590.16 to 1,606.16
+     - 15.78
+     - 15.74
+   * - 5
+     - 2,077.92
+     - 2,071.92 to 2,087.92
+     - 2,051.92 to 2,067.92
+     - 14.81
+     - 15.35
+
+Every square spans y = 695.08 to 711.08 um.
+The currents are at the workload's power of 96.69 mW, and grow with it, so
+the largest tap carries 22.65 mA at 1.25 times that power.
+At the block's own bar of 60% of the technology LEF's 10 mA a cut, that tap
+needs at least four TopVia2 cuts.
+
+The specification allows 2% of static drop on each rail at 1.25 times the
+workload's power, which is 1.6% at that power.
+With ideal sources at the squares, the block's own drop takes part of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop at the workload's power
+     - Drop at 1.25 times
+     - Left of the 2% for the chip
+     - Worst pin
+   * - ``VDD``
+     - 5.84 mV, 0.487%
+     - 7.30 mV, 0.608%
+     - 1.392%, 16.7 mV
+     - ``input12551``, Metal1 at (7.17, 710.47) um
+   * - ``VSS``
+     - 5.28 mV, 0.440%
+     - 6.60 mV, 0.550%
+     - 1.450%, 17.4 mV
+     - a leaf clock buffer of keyer 1's delay line, Metal1 at (858.00,
+       1,212.99) um
+
+The chip's own drop from its supply to the squares adds to the block's drop
+at every cell, so the chip's grid must hold its drop at the ten squares
+within the remainder.
+The electromigration check of the block judged every supply wire and via
+of the block at 1.25 times the workload's current, with 53.6% of the DC
+limit on a Metal1 rail as its highest share against the bar of 60%.
+The chip's TopVia2 and TopMetal2 are not part of that check.
+
+Clocks and resets
+-----------------
+
+``clk`` (140 MHz) and ``reg_clk`` (25 MHz) are asynchronous to each other.
+Every crossing between them passes a two-flop synchronizer or is qualified
+by one, so the chip need not relate their phases.
+
+In the final netlist of a42feab the ``clk`` tree serves 5,054 registers
+and the 48 clock pins of the SRAMs.
+It runs from the port through a trunk routed at double width to leaf
+buffers of at most eight sinks, with a clock gate for each keyer's delay
+line and keyer, one for the divide-out and one for the BIST engine.
+The SRAMs' clock pins are fed from a higher net of the tree, so they lead
+the registers of their channel by about 1 ns.
+The ``reg_clk`` tree serves the 62 registers of the register port.
+The timing model gives each clock port its tree's latency as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from the views
+built from a42feab:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, min and max (ns)
+     - Typical, min and max (ns)
+     - Fast, min and max (ns)
+     - Port capacitance, slow (pF)
+   * - ``clk``
+     - 0.999, 2.490
+     - 0.670, 1.671
+     - 0.473, 1.187
+     - 0.129
+   * - ``reg_clk``
+     - 0.447, 0.478
+     - 0.294, 0.320
+     - 0.201, 0.226
+     - 0.105
+
+The chip's clock tree must take each port as a sink with this latency and
+balance it against the chip's registers that drive or capture the block's
+ports.
+The port budgets below assume that the chip's launching and capturing
+registers see the clock edge when the block's registers near the mean of
+their tree do.
+
+Each reset asserts asynchronously and is released through a two-stage
+synchronizer in its own domain, and either may be applied alone.
+In ``test_mode`` both take effect straight from the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While low
+     - After release
+   * - ``rst_n``
+     - The output is invalid and black with key 0. Settings, both banks and
+       the reference bus return to their defaults, a pending commit is
+       dropped and the BIST stops and clears its result. A register
+       request waits unacknowledged.
+     - The core leaves reset at the second rising edge of ``clk`` after
+       ``rst_n`` rises, and the third edge is the first capture edge. Every
+       delay line restarts, so a path is blank until d words have been
+       written after the restart. A waiting request is then served, and a
+       read returns the default value.
+   * - ``reg_rst_n``
+     - ``reg_ack`` and ``reg_rdata`` are low and a transfer in flight is
+       abandoned. A write that the core has started lands whole, and the
+       core's settings are kept.
+     - The port leaves reset at the second rising edge of ``reg_clk`` after
+       ``reg_rst_n`` rises. A request that is high then is served as a new
+       transfer.
+
+A core reset after the acknowledge, with ``reg_req`` still high, keeps
+``reg_ack`` high until ``reg_req`` falls and does not repeat the write.
+A core reset during a BIST run aborts it, and done and fail read 0.
+
+Port timing
+-----------
+
+The budgets are those of the interface document.
+In the handed constraints each port's delay is set against a register
+clock pin near the mean clock arrival of the layout (``-reference_pin``),
+``u_compositor.u_mix.mix_scale[7]$_DFF_PN0_/CLK`` for ``clk`` and
+``u_register_port.address[2]$_DFFE_PP_/CLK`` for ``reg_clk``.
+Minimum delays are 0 ns, so hold is met against a pin that changes at the
+clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` and ``bist`` (ns)
+     - ``shift`` (ns)
+   * - ``src_*`` in
+     - ``clk``
+     - 2.9
+     - 16.0
+   * - ``out_*`` out
+     - ``clk``
+     - 3.2
+     - 16.0
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in,
+       ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 16.0
+     - 16.0
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]`` in, ``scan_out[6:0]``,
+       ``test_mbist_done``, ``test_mbist_fail`` out
+     - ``clk``
+     - 2.857, 40% of the period
+     - 16.0
+   * - ``scan_in[7]`` in, ``scan_out[7]`` out
+     - ``reg_clk``
+     - 16.0
+     - 16.0
+   * - ``rst_n``, ``test_mbist_enable`` in
+     - ``clk``
+     - 7.142 as a maximum delay, no hold
+     - 40.0 as a maximum delay, no hold
+   * - ``reg_rst_n`` in
+     - ``reg_clk``
+     - 40.0 as a maximum delay, no hold
+     - 40.0 as a maximum delay, no hold
+
+Every input, the clock ports included, is driven by ``sg13g2_buf_2``, and
+every output is loaded with 20 fF.
+Timing is signed off with 0.2 ns of setup and 50 ps of hold uncertainty and
+5% derates, at the slow corner for setup and at the slow and fast corners
+for hold.
+The views check holds the handed constraints to the periods of each mode,
+as the hand-off views document describes.
+
+Test
+----
+
+Full scan uses eight chains, stitched by placement, with ``scan_in[i]``
+and ``scan_out[i]`` for chain i.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Registers
+   * - 0 to 6
+     - ``clk``
+     - 722 each
+   * - 7
+     - ``reg_clk``
+     - 62
+
+The tester shifts with ``scan_en`` and ``test_mode`` high, both clocks at
+25 MHz (40 ns) and in phase, and both resets held high.
+No chain crosses a clock, no chain is inverted and none ends on a
+synchronizer's first stage.
+``test_mode`` opens every clock gate and takes the resets from the pins.
+A load takes 722 shift cycles, 28.9 us.
+``make scan-shift`` shifted a pattern through every chain of the final
+netlist of a42feab and measured these lengths, and the third sign-off run
+timed the ``shift`` mode with a setup slack of 1.620 ns and a hold slack of
+0.070 ns.
+
+The memory BIST runs March C- on all twelve SRAMs at 140 MHz, with
+``scan_en`` and ``test_mode`` low and both resets released.
+
+#. Raise ``test_mbist_enable``, which is asynchronous and synchronized in
+   the block. Let a be the ``clk`` edge at which the synchronizer first
+   takes it.
+#. ``test_mbist_done`` rises at edge a + 1551, about 11.1 us later, and
+   ``test_mbist_fail`` is then final. It is sticky and can rise earlier.
+#. Read both, then lower ``test_mbist_enable``. The SRAMs are released and
+   every delay line restarts. Done and fail hold until the next run or a
+   core reset.
+
+A fall of the enable before done stops the run, and done stays low.
+During a run the output is black and invalid, and register accesses are
+served.
+``make bist-netlist`` ran the BIST on the final netlist of a42feab with
+every keyer off, as after reset.
+It finished at edge a + 1551 with fail low on the kit's SRAM model, and
+raised fail with a stuck bit in a keyer's pair and in the program pair.
+
+Fill and density
+----------------
+
+The block carries no metal or Activ fill, since the chip fills the die as
+a whole and density is checked after that fill.
+``make density`` measures the block's own density per layer on the final
+GDS and writes it to ``build/reports/density.txt``, from which the table
+below is filled in.
+The figures stand open until that report has been made from the layout
+that is handed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Block's own density
+   * - Activ
+     -
+   * - GatPoly
+     -
+   * - Metal1
+     -
+   * - Metal2
+     -
+   * - Metal3
+     -
+   * - Metal4
+     -
+   * - Metal5
+     -
+   * - TopMetal1
+     -
+   * - TopMetal2
+     - none, the final GDS of a42feab holds no TopMetal2 or TopVia2 shape
+
+Estimates and what was not checked
+----------------------------------
+
+These figures are estimates:
+
+* The workload's power, the tap currents, the drop and the
+  electromigration shares rest on a power analysis at the typical corner
+  alone (1.20 V, 25 C), with the SRAMs' typical Liberty and activity
+  from a run without cell delays, which leaves glitch power out.
+* The drop solve and the electromigration check see each SRAM through its
+  abstract's Metal4 supply pins, so neither covers the SRAM's own grid.
+
+These were not checked:
+
+* The chip's TopVia2 and TopMetal2, and any dynamic drop.
+* 47,932 segments of the solve that lie inside the cells' own supply pins,
+  which the physical plan explains.
+* Metal and Activ density, which the kit's deck did not check in the third
+  sign-off run.
+* Scan capture and fault coverage, since the project's check only shifts.
+* The timing model's scan shift and BIST modes, which it does not describe.
+  They are timed at the chip on the netlist, its parasitics and the
+  constraints of their mode.
+* The chip's access to the pins through the abstract's obstructions, which
+  cover the signal pins on their layers and the TopMetal1 straps.
