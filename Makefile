@@ -13,7 +13,7 @@ NUM_KEYERS := $(shell printf 'print:\n\t@echo $$(NUM_KEYERS)\n' | env -u MAKEFLA
 endif
 export NUM_KEYERS
 
-.PHONY: ci bench place early check-floorplan check-faults signoff signoff-run own-checks scan-shift reset-xcheck bist-netlist \
+.PHONY: correlation ci bench place early check-floorplan check-faults signoff signoff-run own-checks scan-shift reset-xcheck bist-netlist \
     check-own-faults electromigration check-electromigration-faults clock-trunk check-trunk-faults \
     check-views check-views-faults
 
@@ -60,7 +60,8 @@ own-checks: scan-shift reset-xcheck bist-netlist
 # A clean build to GDS and its views, the whole sign-off with its figures recorded in runs/signoff.csv, and the
 # project's own checks on the final layout, each with its bad inputs. Every step runs and records its result.
 SIGNOFF_STEPS := signoff-run scan-shift reset-xcheck bist-netlist check-own-faults electromigration \
-    check-electromigration-faults clock-trunk check-trunk-faults check-views check-views-faults
+    check-electromigration-faults clock-trunk check-trunk-faults check-views check-views-faults density \
+    check-density-faults reports check-reports-faults
 SIGNOFF_RESULTS := build/signoff/steps
 
 signoff:
@@ -125,6 +126,13 @@ reports:
 
 check-reports-faults:
 	tests/reports/run.sh $(REPORTS_RUN) build/final/final.odb
+
+# wire resistance and capacitance per layer, fitted to the extraction of the routed layout
+correlation:
+	@mkdir -p build/correlation
+	INPUT=build/route/route.odb OUTPUT=build/correlation/route.def \
+	    openroad -exit -no_init -no_splash -threads 1 scripts/correlation/write_def.tcl
+	python3 scripts/correlation/fit_layer_rc.py build/correlation/route.def build/route/typ.spef
 
 # continuous integration
 # Every step runs to its end and records its result, so that one failure hides no other. The bench and its

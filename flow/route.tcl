@@ -18,13 +18,14 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # overflowed and sent nets round the far gap, up to 1.5 mm out of their way.
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set middle [expr {[[$block getDieArea] yCenter]}]
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set columns {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     dict lappend columns [$box xMin] [$box xMax]
-    if {[$box yCenter] < $middle} {
+    if {[$box yMin] + [$box yMax] < 2 * $middle} {
         lappend south_tops [$box yMax]
     } else {
         lappend north_bottoms [$box yMin]
