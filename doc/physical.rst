@@ -96,11 +96,12 @@ divider of the divide-out and the BIST sequencer behind one each.
 The library's fanout limit of 8 binds the tree, so leaf clusters hold at most
 eight sinks.
 The trunk, from the root to the level above the leaf buffers, is routed at
-double width and double spacing, which the derating of the requirements
-calls for.
-The clock tree stage gives the rule to the nets that feed only buffers and
-clock gates, and the ECO round adds the nets whose other loads are the tree
-builder's dummy inverters, which have no output.
+double width, which the derating of the requirements calls for, and at the
+default spacing.
+With double spacing as well, the global router overflowed the channels and
+took the rule off delay lines' trunk nets.
+The clock tree stage gives the rule to the nets that feed only buffers,
+clock gates and the tree builder's dummy inverters, whose outputs are open.
 The router narrows a trunk wire to the default width over its last few
 microns to a pin.
 
@@ -111,6 +112,56 @@ That lead meets the macros' input hold of about 1.0 ns at the slow corner
 without delay cells, and gives the macro read path the same nanosecond.
 A keyer's gated tree is too shallow for the lead, so its pair hangs on a
 copy of its clock gate fed from the ungated tree above the gate.
+
+Wire parasitics
+---------------
+
+Every stage before extraction estimates wires with the resistance and
+capacitance per layer in ``flow/kit.tcl``.
+These are fitted by least squares to the kit's extraction of the routed
+layout of a42feab, over the 13,598 nets of 30 um or more, and
+``make correlation`` repeats the fit on the current build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (ohm/um)
+     - Capacitance (fF/um)
+     - Platform's estimate (ohm/um, fF/um)
+   * - Metal2
+     - 0.44
+     - 0.128
+     - 2.54, 0.169
+   * - Metal3
+     - 0.44
+     - 0.147
+     - 1.54, 0.183
+   * - Metal4
+     - 0.44
+     - 0.149
+     - 0.63, 0.166
+   * - Metal5
+     - 0.44
+     - 0.182
+     - 0.68, 0.086
+   * - via
+     - 20 a cut
+     - 0.10 a via
+     - 2 a cut
+
+The platform's values put Metal5 at half its extracted capacitance.
+The long nets between the channels and the centre band run mostly on
+Metal5 and Metal3, so the global routes read their load low and the setup
+repair missed them until extraction.
+Placement, which does not know the layers, uses the median of the nets of
+300 um or more, 0.94 ohm/um and 0.168 fF/um with their vias.
+
+Every channel's nets reach the centre band through the gaps between the
+columns, since the macros block Metal1 to Metal4 and Metal5 runs east and
+west.
+The route stage therefore repairs slew, capacitance and setup again on the
+global routes, with a setup margin of 0.25 ns.
 
 Scan
 ----

@@ -300,7 +300,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Trunk nets, from the root to the level above the leaf buffers, feed only buffers and clock gates. They
-# take double width and spacing. The clock ports' own nets keep the default rule, since their pins stand one
+# take double width at the default spacing. Double spacing as well overflowed the channels' tracks, and the
+# global router then took the rule off delay lines' trunk nets. The clock ports' own nets keep the default rule, since their pins stand one
 # track from their neighbours. The tree builder balances some trunk nets with inverters whose outputs are
 # left open, and such a dummy load does not make a net a leaf net.
 set clock_ports [lmap port {clk reg_clk} {[$block findBTerm $port] getNet}]
@@ -330,7 +331,7 @@ while {[llength $pending]} {
     }
     lappend pending {*}$next
 }
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -width *2
 foreach net $trunk {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -408,7 +409,7 @@ foreach key [lsort [dict keys $late]] {
         [tcl::mathfunc::min {*}$slow] [mean $slow] [tcl::mathfunc::max {*}$slow] \
         [tcl::mathfunc::min {*}$fast] [mean $fast] [tcl::mathfunc::max {*}$fast]]
 }
-puts $report "[llength $trunk] trunk nets at double width and spacing"
+puts $report "[llength $trunk] trunk nets at double width"
 close $report
 
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \

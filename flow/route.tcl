@@ -13,37 +13,6 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# The gaps between the macro columns hold no cells, so Metal2 there needs no room for pin access. Every
-# channel's nets reach the centre band through these gaps, and with Metal2 held back as elsewhere they
-# overflowed and sent nets round the far gap, up to 1.5 mm out of their way.
-set block [ord::get_db_block]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set die [$block getDieArea]
-set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-set columns {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend columns [$box xMin] [$box xMax]
-    if {[$box yMin] + [$box yMax] < 2 * $middle} {
-        lappend south_tops [$box yMax]
-    } else {
-        lappend north_bottoms [$box yMin]
-    }
-}
-set edges [lsort -integer -unique [dict keys $columns]]
-set core [$block getCoreArea]
-set south_top [tcl::mathfunc::max {*}$south_tops]
-set north_bottom [tcl::mathfunc::min {*}$north_bottoms]
-foreach left_edge [lrange $edges 0 end-1] right_edge [lrange $edges 1 end] {
-    set gap_left [tcl::mathfunc::max {*}[dict get $columns $left_edge]]
-    foreach {bottom top} [list [$core yMin] $south_top $north_bottom [$core yMax]] {
-        set region [lmap value [list $gap_left $bottom $right_edge $top] {expr {double($value) / $dbu}}]
-        set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.15
-        puts "Metal2 adjustment 0.15 over $region"
-    }
-}
-
 # Global routing stops on overflow, so a database past this point has none.
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
