@@ -18,10 +18,6 @@ global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 timing_summary $out_dir/global_route.txt
 
-# antennas on the global routes, ahead of the repairs so that these see the diodes
-repair_antennas sg13g2_antennanp -iterations 5
-check_placement -verbose
-
 # Nets between the channels and the centre band reach their real length only now, so the electrical and
 # setup repairs run again on the global routes. On the worst hundred nets of the last build, the extracted
 # load exceeded the global route's by a median 27%, about 0.2 ns on a path with two such stages, and the
@@ -35,6 +31,10 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out_dir/global_route_setup.txt
 timing_summary $out_dir/global_route_repaired.txt
+
+# Antennas on the global routes. Repaired ahead of the repairs above, the parasitics were left inconsistent
+# (EST-0104), so the diodes come after them and the repairs' 20% slew margin covers their load.
+repair_antennas sg13g2_antennanp -iterations 5
 check_placement -verbose
 
 # detailed routing
