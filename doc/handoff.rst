@@ -234,10 +234,32 @@ and setup and hold on every data input.
 Clock latency, clock-to-output delay and the setup-plus-hold window of every
 port must grow from the fast corner to the slow one, and each constraints
 file must give both clocks the periods of its mode.
+Each constraints file must also stand alone.
+The check rejects a ``source``, ``proc``, ``load``, ``package`` or
+``namespace`` line and any path of the installed sign-off command, and reads
+the file in a fresh OpenSTA session with the kit's typical Liberty and the
+block's netlist, where any warning or error, new command or clock other than
+``clk`` and ``reg_clk`` fails it.
 The fault script plants a fast model written with the slow delays, an
-abstract without one pin, a constraints file with a wrong period and a cut
-model, and passes only if the check fails each of them for that reason and
-passes the clean views.
+abstract without one pin, a constraints file with a wrong period, a cut
+model, a constraints file that sources the sign-off command's helper, one
+that calls that helper without sourcing it and one with a false path to a
+pin that does not exist.
+It passes only if the check fails each of them for that reason and passes
+the clean views.
+
+Density
+-------
+
+The block carries no fill, and density is judged after the chip's fill.
+``make density`` reads the final GDS and reports the density of Activ,
+GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 over the die and in the
+kit's windows of 800 um stepped by 400 um, against the kit's maximum and,
+for information, its minimum, which the chip's fill is left to meet.
+The rule values are read from the kit's technology files at run time.
+It writes ``build/reports/density.txt`` and fails when a layer or window is
+above its maximum, a layer other than TopMetal2 is empty, or an input cannot
+be read, which ``make check-density-faults`` shows on planted layouts.
 
 Power, IR drop and electromigration reports
 -------------------------------------------

@@ -58,6 +58,13 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
     remove_fillers
     global_route -start_incremental
 
+    # Nets that the repair creates have no extracted wire. Without a placement estimate behind the extracted
+    # parasitics, the resizer took them for wire-load models with no wire at all (EST-0027), and a buf_1 that
+    # it inserted drove 474 fF once routed.
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $route_dir/$corner.spef
+    }
     repair_design_with_test_pins
 
     # The resizer estimates a wire from its pins and misses the detours that the macros force on nets between

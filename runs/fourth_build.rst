@@ -114,3 +114,86 @@ whose ``sdfrbpq_1`` drives 170 fF and an ``inv_1`` after it 215 fF, on to a
 delay line's read enable.
 Neither stage broke a slew limit on the global routes, so the electrical
 repair left them, and the setup repair saw the path with 0.17 ns to spare.
+
+ECO round
+---------
+
+The ECO round found 85 slew, 24 capacitance and 8 fanout violations on the
+extracted routes, 11 setup endpoints and 197 hold endpoints.
+It inserted 29 buffers in the electrical repair, resized 12 cells for setup
+and inserted 187 hold buffers, then rerouted 865 nets, every trunk net among
+them, in 1,163 s.
+Its own extraction read setup -0.045 ns and hold +0.045 ns.
+``signoff run --only slack,electrical,clocks,routing,antenna`` on the final
+database of this build passed slack, clocks, routing and antennas, and left
+the electrical misses below.
+
+.. code-block:: text
+
+   wire14680/X        300.000000  474.522125 -174.522095 (VIOLATED)
+   wire14682/X        300.000000  395.530853  -95.530846 (VIOLATED)
+   load_slew14681/X   300.000000  391.740509  -91.740501 (VIOLATED)
+   load_slew14679/X   300.000000  386.110535  -86.110504 (VIOLATED)
+   fanout14673/X      300.000000  313.371124  -13.371113 (VIOLATED)
+   place9984/A          2.507400    3.039809   -0.532409 (VIOLATED)
+
+Every capacitance miss is on a buffer that the ECO round inserted itself.
+``wire14680`` is a ``buf_1`` in the centre band whose eight loads lie in the
+south channels, 1.4 mm apart, and the round sized it on the placement
+estimate, which does not see the detour through the macro gaps.
+The same happened to ``load_slew14411`` in the third build.
+The slews are on the loads of ``wire14680`` and ``wire14682``.
+
+Why a repair on the routed layout opened trunk nets
+---------------------------------------------------
+
+The targeted ECO trial after the third sign-off run tore up 192 trunk nets.
+Its cause was traced on the final database of a42feab.
+When the detailed router reads back a routed database, it drops each
+segment's non-default rule, so every piece of a kept trunk net comes in at
+the default width and its pin tapers and pin vias are held to the rule's
+spacing.
+Two iterations of the router on the untouched database found 1,386
+markers, every one on a trunk net, over 295 of the 349 trunk nets, and the
+second iteration cleared none of them.
+The router's fourth iteration rips up every net of each tile, and in the
+trial it rebuilt 340 trunk nets from their narrowed copies, 83 of them with
+more than a fifth of their wire missing (``clknet_0_clk`` went from 57.9 um to
+14.7 um).
+The rule itself reaches the router, and the incremental global route rerouted
+only the 15 nets whose pins had changed.
+
+The flow's ECO round avoids this by destroying and rerouting every trunk
+net, at the cost of moving clock arrivals.
+A round that keeps the trunk was tried in two steps.
+Each kept trunk wire was re-encoded with the path type FIXED for the router
+and set back to ROUTED after it, and a trunk net was routed afresh where a
+new or resized cell lay within 1 um of its Metal1 or Metal2 wire.
+On the database of a42feab, with the trial's seven resized cells, that round
+changed none of the 347 kept trunk nets, the router's markers fell from 210
+to 0 in four iterations, and ``signoff --only routing`` found none of the
+42,389 signal nets open, with setup at +0.076 ns and hold at +0.070 ns.
+Without the second step, one short and eight spacing faults between
+``clknet_0_bist_clk`` and rerouted nets beside a resized cell remained, which
+the router had not reported.
+
+As the flow's round on the routed databases of a42feab and of this build, it
+failed.
+On a42feab, antenna repair placed a diode on a kept trunk net and destroyed
+its wire, which the router, once it has read a net as FIXED, does not route
+again.
+On this build, with trunk nets that broke an antenna rule routed afresh
+before detailed routing, the router stopped at three markers beside the kept
+wires through six iterations after the antenna round, and the run was
+stopped.
+The flow therefore keeps the round that reroutes every trunk net, and the
+script of the held round was not committed.
+
+The trunk check on the final database of this build found two nets with one
+single-width Metal2 piece each, 2.1 um from a pin, against the 2 um it allows
+for tapers.
+The routed database before the ECO round had three such pieces, at 2.1 and
+2.2 um.
+The router tapers a rule's wire within three Metal2 pitches of each access
+point of a pin and carries the taper one grid step further, and neither
+``detailed_route`` nor ``create_ndr`` sets that distance.

@@ -170,3 +170,21 @@ The record of each run that decided something is named in the last column.
      - 0
      - 709,156
      - Third sign-off
+   * - Fourth build, Metal2 region adjustment in the gaps
+     - global route, stopped after 280 extra iterations
+     -
+     -
+     -
+     - not cleared
+     -
+     -
+     - Fourth build
+   * - Fourth build, to GDS
+     - GDS, ECO round
+     - -0.045
+     - -0.087
+     - 0.045
+     - 0
+     - 0
+     - 718,243
+     - Fourth build
