@@ -61,10 +61,18 @@ proc nearest_order {insts} {
 
 # A chain must not end on a synchronizer's first stage, so such a register moves back along the chain.
 # A chain must not end on a register that captures a macro's read data either, since that output is unknown
-# in simulation until its word has been written.
+# in simulation until its word has been written, nor on a register without a reset, whose reset pin is tied.
+proc unsuitable_chain_end {register} {
+    if {[regexp {first_stage|\.capture_(low|high)\\?\[} [$register getName]]} {
+        return 1
+    }
+    set driver [[[$register findITerm RESET_B] getNet] getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc scan_chain {chain index} {
     set position [expr {[llength $chain] - 1}]
-    while {$position > 0 && [regexp {first_stage|\.capture_(low|high)\\?\[} [[lindex $chain $position] getName]]} {
+    while {$position > 0 && [unsuitable_chain_end [lindex $chain $position]]} {
         incr position -1
     }
     set register [lindex $chain $position]

@@ -144,6 +144,31 @@ estimate, which does not see the detour through the macro gaps.
 The same happened to ``load_slew14411`` in the third build.
 The slews are on the loads of ``wire14680`` and ``wire14682``.
 
+The round's log began with ``EST-0027 no estimated parasitics. Using wire
+load models.``
+The round read the extracted parasitics without a placement estimate behind
+them, so every net that its repair created had no wire at all in the
+resizer's view.
+With ``estimate_parasitics -placement`` ahead of the extracted parasitics,
+the same round on the same routed database gave the figures below in its
+own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - Setup WNS, slow
+     - Hold WNS, fast
+     - Electrical violations
+   * - without a placement estimate
+     - -0.045 ns
+     - +0.045 ns
+     - 26, worst 474.5 fF on ``wire14680/X``
+   * - with it
+     - +0.081 ns
+     - +0.045 ns
+     - 4, worst 2.54 ns on ``_65817_/Y`` and 301 fF on ``_63270_/X``
+
 Why a repair on the routed layout opened trunk nets
 ---------------------------------------------------
 
