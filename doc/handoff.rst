@@ -178,7 +178,7 @@ Figures of the current views
 ----------------------------
 
 The figures below were read from ``build/views`` as built from commit
-a42feab by ``make -C flow``.
+6edb793 by the release run's ``make -C flow``.
 
 .. list-table::
    :header-rows: 1
@@ -196,20 +196,22 @@ a42feab by ``make -C flow``.
      - Metal3 on the west and east edges, Metal2 on the south edge
      - ``donousa_me.lef``
    * - ``clk`` tree latency, min and max
-     - 0.999 and 2.490 ns slow, 0.670 and 1.671 ns typical, 0.473 and
-       1.187 ns fast
+     - 1.036 and 2.433 ns slow, 0.706 and 1.614 ns typical, 0.505 and
+       1.162 ns fast
      - ``donousa_me_*.lib``
    * - ``reg_clk`` tree latency, min and max
-     - 0.447 and 0.478 ns slow, 0.294 and 0.320 ns typical, 0.201 and
-       0.226 ns fast
+     - 0.434 and 0.468 ns slow, 0.283 and 0.312 ns typical, 0.193 and
+       0.220 ns fast
      - ``donousa_me_*.lib``
    * - setup and hold of the 276 source inputs at the slow corner
-     - setup -1.099 to -0.011 ns, hold 0.716 to 1.393 ns
+     - setup -1.202 to 0.273 ns, hold 0.487 to 1.449 ns
      - ``donousa_me_slow.lib``
 
-The final database of that build misses setup at the slow corner (worst
-slack -0.221 ns in ``build/final/summary.txt``), so these views come from a
+The release run's sign-off found setup 0.184 ns short on two endpoints and
+two pins over the slew limit on that layout, so these views come from a
 layout that is not signed off.
+The views check passed its 27 checks on them, and each of its 10 planted
+faults failed it.
 
 Rebuilding and checking
 -----------------------

@@ -9,9 +9,9 @@ This document gives what the chip's floorplan, supply, clocks, timing and
 test must provide for the block.
 
 Figures name the run that made them.
-Those of the supply come from the third sign-off run, on the final layout
-of a42feab, as ``make reports`` writes them to ``build/reports``, and those
-of the views from the views built from a42feab.
+They come from the release run, a clean build of 6edb793 with its whole
+sign-off run at the peak workload, as ``make reports`` writes them to
+``build/reports``, and from the views that the run built.
 The block is not signed off, as the README's open items state.
 
 Placement
@@ -77,7 +77,7 @@ that crosses the other rail's square must carry no TopVia2 there.
 The current of each tap is the sum of the currents in the solve's
 segments that leave its square.
 Each rail's five taps add up to the workload's power over the 1.2 V
-supply (80.57 mA), against an even share of 16.12 mA a tap.
+supply (97.05 mA), against an even share of 19.41 mA a tap.
 
 .. list-table::
    :header-rows: 1
@@ -92,38 +92,38 @@ supply (80.57 mA), against an even share of 16.12 mA a tap.
      - 230.88
      - 224.88 to 240.88
      - 204.88 to 220.88
-     - 16.11
-     - 15.71
+     - 17.97
+     - 17.48
    * - 2
      - 692.64
      - 686.64 to 702.64
      - 666.64 to 682.64
-     - 15.98
-     - 15.66
+     - 18.71
+     - 18.27
    * - 3
      - 1,154.40
      - 1,148.40 to 1,164.40
      - 1,128.40 to 1,144.40
-     - 17.90
-     - 18.12
+     - 22.08
+     - 22.35
    * - 4
      - 1,616.16
      - 1,610.16 to 1,626.16
      - 1,590.16 to 1,606.16
-     - 15.78
-     - 15.74
+     - 19.82
+     - 19.78
    * - 5
      - 2,077.92
      - 2,071.92 to 2,087.92
      - 2,051.92 to 2,067.92
-     - 14.81
-     - 15.35
+     - 18.47
+     - 19.18
 
 Every square spans y = 695.08 to 711.08 um.
-The currents are at the workload's power of 96.69 mW, and grow with it, so
-the largest tap carries 22.65 mA at 1.25 times that power.
+The currents are at the peak workload's power of 116.46 mW, and grow with
+it, so the largest tap carries 27.94 mA at 1.25 times that power.
 At the block's own bar of 60% of the technology LEF's 10 mA a cut, that tap
-needs at least four TopVia2 cuts.
+needs at least five TopVia2 cuts.
 
 The specification allows 2% of static drop on each rail at 1.25 times the
 workload's power, which is 1.6% at that power.
@@ -138,22 +138,21 @@ With ideal sources at the squares, the block's own drop takes part of it:
      - Left of the 2% for the chip
      - Worst pin
    * - ``VDD``
-     - 5.84 mV, 0.487%
-     - 7.30 mV, 0.608%
-     - 1.392%, 16.7 mV
-     - ``input12551``, Metal1 at (7.17, 710.47) um
+     - 5.92 mV, 0.494%
+     - 7.40 mV, 0.617%
+     - 1.383%, 16.6 mV
+     - an antenna diode on the west edge, Metal1 at (6.96, 695.52) um
    * - ``VSS``
-     - 5.28 mV, 0.440%
-     - 6.60 mV, 0.550%
-     - 1.450%, 17.4 mV
-     - a leaf clock buffer of keyer 1's delay line, Metal1 at (858.00,
-       1,212.99) um
+     - 5.76 mV, 0.480%
+     - 7.20 mV, 0.600%
+     - 1.400%, 16.8 mV
+     - a repair buffer in the south band, Metal1 at (819.72, 193.16) um
 
 The chip's own drop from its supply to the squares adds to the block's drop
 at every cell, so the chip's grid must hold its drop at the ten squares
 within the remainder.
 The electromigration check of the block judged every supply wire and via
-of the block at 1.25 times the workload's current, with 53.6% of the DC
+of the block at 1.25 times the workload's current, with 52.5% of the DC
 limit on a Metal1 rail as its highest share against the bar of 60%.
 The chip's TopVia2 and TopMetal2 are not part of that check.
 
@@ -164,7 +163,7 @@ Clocks and resets
 Every crossing between them passes a two-flop synchronizer or is qualified
 by one, so the chip need not relate their phases.
 
-In the final netlist of a42feab the ``clk`` tree serves 5,054 registers
+In the final netlist of 6edb793 the ``clk`` tree serves 5,054 registers
 and the 48 clock pins of the SRAMs.
 It runs from the port through a trunk routed at double width to leaf
 buffers of at most eight sinks, with a clock gate for each keyer's delay
@@ -174,7 +173,7 @@ the registers of their channel by about 1 ns.
 The ``reg_clk`` tree serves the 62 registers of the register port.
 The timing model gives each clock port its tree's latency as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from the views
-built from a42feab:
+of the release run, built from 6edb793:
 
 .. list-table::
    :header-rows: 1
@@ -185,15 +184,15 @@ built from a42feab:
      - Fast, min and max (ns)
      - Port capacitance, slow (pF)
    * - ``clk``
-     - 0.999, 2.490
-     - 0.670, 1.671
-     - 0.473, 1.187
-     - 0.129
+     - 1.036, 2.433
+     - 0.706, 1.614
+     - 0.505, 1.162
+     - 0.265
    * - ``reg_clk``
-     - 0.447, 0.478
-     - 0.294, 0.320
-     - 0.201, 0.226
-     - 0.105
+     - 0.434, 0.468
+     - 0.283, 0.312
+     - 0.193, 0.220
+     - 0.101
 
 The chip's clock tree must take each port as a sink with this latency and
 balance it against the chip's registers that drive or capture the block's
@@ -317,9 +316,9 @@ synchronizer's first stage.
 ``test_mode`` opens every clock gate and takes the resets from the pins.
 A load takes 722 shift cycles, 28.9 us.
 ``make scan-shift`` shifted a pattern through every chain of the final
-netlist of a42feab and measured these lengths, and the third sign-off run
-timed the ``shift`` mode with a setup slack of 1.620 ns and a hold slack of
-0.070 ns.
+netlist of 6edb793 in the release run and measured these lengths, and that
+run's sign-off timed the ``shift`` mode with a setup slack of 2.169 ns and a
+hold slack of 0.078 ns.
 
 The memory BIST runs March C- on all twelve SRAMs at 140 MHz, with
 ``scan_en`` and ``test_mode`` low and both resets released.
@@ -336,7 +335,7 @@ The memory BIST runs March C- on all twelve SRAMs at 140 MHz, with
 A fall of the enable before done stops the run, and done stays low.
 During a run the output is black and invalid, and register accesses are
 served.
-``make bist-netlist`` ran the BIST on the final netlist of a42feab with
+``make bist-netlist`` ran the BIST on the final netlist of 6edb793 with
 every keyer off, as after reset.
 It finished at edge a + 1551 with fail low on the kit's SRAM model, and
 raised fail with a stuck bit in a keyer's pair and in the program pair.
@@ -347,34 +346,65 @@ Fill and density
 The block carries no metal or Activ fill, since the chip fills the die as
 a whole and density is checked after that fill.
 ``make density`` measures the block's own density per layer on the final
-GDS and writes it to ``build/reports/density.txt``, from which the table
-below is filled in.
-The figures stand open until that report has been made from the layout
-that is handed.
+GDS, over the die and in the kit's windows of 800 um stepped by 400 um, and
+writes it to ``build/reports/density.txt``.
+The table gives the final GDS of 6edb793, as the release run built it.
+No layer reaches its maximum in any window, and most lie under the kit's
+minimum, which the chip's fill must bring them to.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Block's own density
+     - Over the die
+     - Highest window
+     - Maximum
+     - Minimum, for the chip's fill
    * - Activ
-     -
+     - 34.20%
+     - 35.31%
+     - 55% (AFil.g1)
+     - 35% (AFil.g)
    * - GatPoly
-     -
+     - 22.75%
+     - 26.68%
+     - none
+     - 15% (GFil.g)
    * - Metal1
-     -
+     - 26.81%
+     - 27.65%
+     - 60% (M1.k)
+     - 35% (M1.j)
    * - Metal2
-     -
+     - 18.53%
+     - 18.46%
+     - 60% (M2.k)
+     - 35% (M2.j)
    * - Metal3
-     -
+     - 22.31%
+     - 22.46%
+     - 60% (M3.k)
+     - 35% (M3.j)
    * - Metal4
-     -
+     - 18.37%
+     - 18.18%
+     - 60% (M4.k)
+     - 35% (M4.j)
    * - Metal5
-     -
+     - 20.11%
+     - 20.76%
+     - 60% (M5.k)
+     - 35% (M5.j)
    * - TopMetal1
-     -
+     - 26.91%
+     - 28.04%
+     - 70% (TM1.d)
+     - 25% (TM1.c)
    * - TopMetal2
-     - none, the final GDS of a42feab holds no TopMetal2 or TopVia2 shape
+     - none
+     - none
+     - 70% (TM2.d)
+     - 25% (TM2.c)
 
 Estimates and what was not checked
 ----------------------------------
@@ -391,10 +421,8 @@ These figures are estimates:
 These were not checked:
 
 * The chip's TopVia2 and TopMetal2, and any dynamic drop.
-* 47,932 segments of the solve that lie inside the cells' own supply pins,
+* 49,233 segments of the solve that lie inside the cells' own supply pins,
   which the physical plan explains.
-* Metal and Activ density, which the kit's deck did not check in the third
-  sign-off run.
 * Scan capture and fault coverage, since the project's check only shifts.
 * The timing model's scan shift and BIST modes, which it does not describe.
   They are timed at the chip on the netlist, its parasitics and the

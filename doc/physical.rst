@@ -229,9 +229,12 @@ A segment from one shape of the grid to another is judged at the narrower
 of the two, and the SRAMs' Metal4 supply pins are judged as wires.
 ``make electromigration`` runs the check, and ``make reports`` writes its
 table by rail, layer and via type to ``build/reports/electromigration.txt``.
-In the third sign-off run, on the final layout of a42feab, the highest
-share was 53.6% on a ``VDD`` Metal1 rail beside the via stack of tap 1, and
-every other layer stayed under 16%.
+In the release run, a clean build of 6edb793 at the peak workload of
+116.46 mW, the highest share was 52.5% on a ``VDD`` Metal1 rail beside the
+via stack of tap 1, and every other layer stayed under 18%.
+At the third sign-off run's workload, with active video in 45% of the
+cycles, the same grid had reached 53.6%, and at the peak workload the pitch
+of a twentieth of W still leaves the rails under the bar.
 
 Segments with an end only inside a standard cell's own supply pin are
 counted and not judged, because they belong to the library.
@@ -239,10 +242,10 @@ Such a segment lies on the cell's rail inside the cell's own layout, which
 the library characterises and draws.
 It appears in the solve only because the drop solver's mesh joins the
 grid's rail through the pin shapes that overlap it.
-The third sign-off run had 47,932 such segments.
-The largest carried 0.164 mA at the workload's current between the ``VDD``
-pin stubs of a buffer and a scan flip-flop, 0.26 um wide, which meet on
-the rail 4.5 um west of the ``VDD`` via stack of tap 1.
-As a wire of the stubs' width it would reach 78.9% of the Metal1 limit at
-1.25 times, although the metal there is the rail and the stubs together.
+The release run had 49,233 such segments.
+The largest carried 0.173 mA at the peak workload's current, inside the
+``VSS`` pin of a ``buf_1`` repair buffer, 0.25 um wide, 9 um west of the
+edge of tap 1's ``VSS`` strap.
+As a wire of the pin's width it would reach 86.7% of the Metal1 limit at
+1.25 times, although the metal there is the rail and the pin together.
 The report gives the largest segment of each rail with its cells.

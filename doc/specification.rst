@@ -272,8 +272,8 @@ Luma is divided by its own composite key AY = A(N), and both chroma
 samples of a pair by the even pixel's composite key AC (A(N) on an even
 pixel, the previous pixel's A(N) on an odd one).
 
-* div(a, A) = sign(a) min(1023, (|a| 1024 + (e(A) >> 1)) / e(A)), with the
-  quotient truncated.
+* ``div(a, A) = sign(a) min(1023, (|a| 1024 + (e(A) >> 1)) / e(A))``, with
+  the quotient truncated.
 * Y = 64 where AY = 0, else clampY(64 + div(VY - 64, AY)).
 * C = 512 where AC = 0, else clampC(512 + div(VC - 512, AC)).
 

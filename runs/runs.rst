@@ -188,3 +188,12 @@ The record of each run that decided something is named in the last column.
      - 0
      - 718,243
      - Fourth build
+   * - Release run, clean build of 6edb793
+     - whole sign-off, recorded
+     - -0.184
+     - -0.192
+     - 0.078
+     - 0
+     - 0
+     - 718,038
+     - Release 1.0 run
