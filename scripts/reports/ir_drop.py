@@ -6,6 +6,8 @@ import re
 import sys
 import tomllib
 
+from report_start import Report
+
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CONFIG = os.path.join(ROOT, "signoff", "donousa_me.toml")
 LIMITS = os.path.join(ROOT, "signoff", "donousa_me.limits.toml")
@@ -17,28 +19,9 @@ CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 
                   "Node1 Y location", "Current"]
 
 
-def fail(reason):
-    print(f"IR DROP REPORT FAIL {reason}")
-    sys.exit(1)
-
-
-# An error of any kind is a failure with its message as the result line.
-def report_error(kind, value, trace):
-    sys.__excepthook__(kind, value, trace)
-    print(f"IR DROP REPORT FAIL cannot run: {kind.__name__}: {value}")
-    sys.exit(1)
-
-
-sys.excepthook = report_error
-
-
-if len(sys.argv) != 3:
-    fail("usage: ir_drop.py SIGNOFF_RUN REPORT")
-run, report_path = sys.argv[1:]
-
-# Remove an earlier report first, so that a run that cannot finish leaves none behind.
-if os.path.exists(report_path):
-    os.remove(report_path)
+command = Report("IR DROP REPORT", "ir_drop.py SIGNOFF_RUN REPORT")
+run, report_path = command.run, command.path
+fail = command.fail
 
 
 def need(path):

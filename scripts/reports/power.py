@@ -5,6 +5,8 @@ import re
 import sys
 import tomllib
 
+from report_start import Report
+
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 LIMITS = os.path.join(ROOT, "signoff", "donousa_me.limits.toml")
 SCALE = 1.25
@@ -17,28 +19,9 @@ GROUPS = [
 ]
 
 
-def fail(reason):
-    print(f"POWER REPORT FAIL {reason}")
-    sys.exit(1)
-
-
-# An error of any kind is a failure with its message as the result line.
-def report_error(kind, value, trace):
-    sys.__excepthook__(kind, value, trace)
-    print(f"POWER REPORT FAIL cannot run: {kind.__name__}: {value}")
-    sys.exit(1)
-
-
-sys.excepthook = report_error
-
-
-if len(sys.argv) != 3:
-    fail("usage: power.py SIGNOFF_RUN REPORT")
-run, report_path = sys.argv[1:]
-
-# Remove an earlier report first, so that a run that cannot finish leaves none behind.
-if os.path.exists(report_path):
-    os.remove(report_path)
+command = Report("POWER REPORT", "power.py SIGNOFF_RUN REPORT")
+run, report_path = command.run, command.path
+fail = command.fail
 
 # figures of the whole sign-off run
 report_json = os.path.join(run, "report.json")
