@@ -70,18 +70,20 @@ signoff:
 	@mkdir -p $(SIGNOFF_RESULTS)
 	@failed=0; \
 	    for step in $(SIGNOFF_STEPS); do \
-	        if $(MAKE) --no-print-directory $$step > $(SIGNOFF_RESULTS)/$$step.log 2>&1; then \
-	            echo "$$step passed: $$(tail -n 1 $(SIGNOFF_RESULTS)/$$step.log)"; \
-	        else \
-	            echo "$$step failed: $$(tail -n 1 $(SIGNOFF_RESULTS)/$$step.log)"; \
-	            failed=$$((failed + 1)); \
-	        fi; \
+	        log=$(SIGNOFF_RESULTS)/$$step.log; \
+	        if $(MAKE) --no-print-directory $$step > $$log 2>&1; then result=passed; else result=failed; fi; \
+	        verdict=$$(grep -Ev '^make(\[[0-9]+\])?: ' $$log | grep -v '^[[:space:]]*$$' | tail -n 1); \
+	        echo "$$step $$result: $${verdict:-no verdict line}"; \
+	        if [ $$result = failed ]; then failed=$$((failed + 1)); fi; \
 	    done; \
 	    echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
 	    [ $$failed -eq 0 ]
 
+# Only SIGNOFF PASS is signed off, so an OPEN or PARTIAL verdict fails this step.
 signoff-run:
-	signoff run $(CONFIG) -j 8 --out build/signoff/full --record
+	@mkdir -p build/signoff
+	signoff run $(CONFIG) -j 8 --out build/signoff/full --record 2>&1 | tee build/signoff/full.log; \
+	    tail -n 1 build/signoff/full.log | grep -Eq '^SIGNOFF PASS\b'
 
 electromigration:
 	INPUT=build/final/final.odb CURRENTS=build/signoff/full/ir \
