@@ -13,7 +13,7 @@ NUM_KEYERS := $(shell printf 'print:\n\t@echo $$(NUM_KEYERS)\n' | env -u MAKEFLA
 endif
 export NUM_KEYERS
 
-.PHONY: correlation ci bench place early check-floorplan check-faults signoff signoff-run own-checks scan-shift reset-xcheck bist-netlist \
+.PHONY: correlation ci bench delay-line-proof place early check-floorplan check-faults signoff signoff-run own-checks scan-shift reset-xcheck bist-netlist \
     check-own-faults electromigration check-electromigration-faults clock-trunk check-trunk-faults \
     check-views check-views-faults
 
@@ -26,6 +26,10 @@ endef
 
 bench:
 	$(call signoff_run,--only $(FUNCTION_CHECKS) --out build/signoff/function)
+
+# the registered read port of the delay line against its former combinational form
+delay-line-proof:
+	tests/delay_line_proof/run.sh
 
 place:
 	$(MAKE) -C flow place
@@ -139,7 +143,7 @@ correlation:
 # continuous integration
 # Every step runs to its end and records its result, so that one failure hides no other. The bench and its
 # mutants run beside the flow, and the checks of the placed design follow placement.
-CI_STEPS := bench place early check-floorplan check-faults scan-shift reset-xcheck bist-netlist check-own-faults
+CI_STEPS := bench delay-line-proof place early check-floorplan check-faults scan-shift reset-xcheck bist-netlist check-own-faults
 AFTER_PLACE := early check-floorplan check-faults scan-shift reset-xcheck bist-netlist check-own-faults
 
 ci:

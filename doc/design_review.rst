@@ -9,6 +9,13 @@ covers it.
 Bench runs are named by their plusargs.
 Rows DR-13 to DR-17 come from a second reading of the plan against the
 requirements, in which nothing was run.
+Rows DR-18 to DR-25 come from a review of the registered read port of the
+delay line, an architecture change after the RTL freeze.
+That review read only the specification, the interface document and the
+change, and worked each case edge by edge.
+``make delay-line-proof`` is the formal comparison of the delay line with
+its former combinational read port described in the specification's
+verification section.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +155,70 @@ requirements, in which nothing was run.
      - The blank word is Y 64, C 512, key 0 and code 00, and the delay
        line outputs all four fields.
      - ``+test=keyer_gating`` (shaped fill, delay 300 by update-now)
+   * - DR-18
+     - none
+     - A delay change at a commit swap, from 4 to 2 and from 2 to 4, on an
+       ungated path and on the path of a keyer that is on.
+     - No failure. The read at edge s takes the old delay and the read at
+       s + 1 the new one, as the Banks section requires.
+     - ``+test=delays`` (eight commits on every path),
+       ``make delay-line-proof``
+   * - DR-19
+     - none
+     - An update-now in mid-line that raises a delay from 10 to 300 and
+       lowers it again.
+     - No failure. The path leaves the blank word until the fill count
+       passes the new delay.
+     - ``+test=delays`` (eight update-nows with words flowing)
+   * - DR-20
+     - none
+     - A restart at a core reset.
+     - No failure. The new registers reset to a delay of 0 as the settings
+       do, and the port enables drop at once.
+     - ``+test=core_reset`` (keyer 1's delay changed while its gate was
+       closed, reset with words flowing)
+   * - DR-21
+     - minor
+     - A restart at a clock gate opening after a delay was swapped while
+       the gate was closed. At the first gated edge the read address and
+       read enables still hold the delay of the last gated edge, so the
+       macro reads where the former read port would not.
+     - No change. That edge is always a restart, so its word leaves as the
+       blank word, and the specification's delay line section states the
+       rule.
+     - ``+test=keyer_gating`` (eight reopenings, from 100 to 37 up to 256
+       to 255), ``make delay-line-proof`` (read pins equal except at that
+       edge)
+   * - DR-22
+     - none
+     - A restart at the BIST release.
+     - No failure. Every keyer's gate is open through the hold, so the new
+       registers are current at the restart edge.
+     - ``+test=bist`` (keyer 2's delay changed while closed, stopped and
+       complete runs)
+   * - DR-23
+     - none
+     - A swap from delay 0 to 1, 1 to 0, 511 to 0 and 0 to 511 on a full
+       line.
+     - No failure. The bypass hands over at the swap, and no macro sees a
+       read and a write of one address in one cycle.
+     - ``+test=delays``, ``make delay-line-proof`` (no such collision at
+       any edge)
+   * - DR-24
+     - minor
+     - In scan shift, and at the first capture edge after a scan load, the
+       read pointer and the write pointer are free, so a macro can see a
+       read and a write of one address, which the former read port never
+       gave.
+     - No change. Only the word of that read is undefined, and no
+       functional check depends on it.
+     - Not run. The project has no DFT rule check or ATPG run.
+   * - DR-25
+     - minor
+     - The swap strobe now also loads the read-port registers of all six
+       delay lines beside the macros, four of them on gated clocks, and it
+       carries the register port's held address and data from ``reg_clk``.
+     - No change to the RTL. Its paths are timed like every other
+       endpoint, and the register port's crossing covers the new
+       endpoints.
+     - Sign-off ``slack`` and ``crossings`` of the release 1.1 run

@@ -219,6 +219,23 @@ The first word after a restart at r therefore leaves at r + 3 + d.
 A word read while the memory BIST holds the macros also leaves as the
 blank word.
 
+Every functional input of a macro comes from a register of its own delay
+line, with at most one gate between them besides the macro's own BIST
+selection.
+The write address, write data and write register are registers of the
+write side.
+The read address, a copy of the delay and a flag for d greater than 0 are
+registers loaded at every edge of the delay line's clock from the delay
+that the active bank holds after that edge, which is the shadow delay at
+a swap edge and the active delay otherwise.
+At edge o - 2 they therefore hold the delay sampled there, as the rule
+above requires, and no macro input depends on a settings register.
+Behind a closed clock gate these registers keep the delay of the last
+gated edge.
+The first gated edge is a restart, so the word read there leaves as the
+blank word, and the registers hold the current delay from the next edge
+on.
+
 Keyer
 ~~~~~
 
@@ -553,3 +570,19 @@ The specification's limit for it is 89%.
 The workload run measures 19,599 of 21,720 edges (90.23%) in 155.1 us.
 Its settings are in place from edge 1,592, and the keyers are off before
 it.
+
+The delay line's read port is also compared formally with its former
+combinational form, which read the settings' active delay at the read
+edge.
+``make delay-line-proof`` proves by k-induction, on the free-running and on
+a gated clock, that the two give the same output word and BIST result at
+every edge, the same writes, and the same macro read pins at every edge
+but the first gated edge after a closed gate.
+It also proves that every functional port is off from the edge after the
+BIST's hold is sampled, and that no macro sees a read and a write of one
+address in one cycle.
+The macros are stand-ins that return a free word for each read, and the
+settings are free but for the rule that the active delay takes the shadow
+delay at a swap.
+The proof must fail on two planted changes, the swap term taken out of the
+registered read pointer and a write port left enabled in the hold.

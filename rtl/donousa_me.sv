@@ -61,6 +61,10 @@ module donousa_me #(
     logic [NUM_KEYERS*10-1:0]     clip;
     logic [NUM_KEYERS*12-1:0]     gain;
     logic [NUM_KEYERS*9-1:0]      keyer_delay;
+    logic                         bank_swap;
+    logic [8:0]                   shadow_program_delay;
+    logic [8:0]                   shadow_preset_delay;
+    logic [NUM_KEYERS*9-1:0]      shadow_keyer_delay;
 
     logic [NUM_KEYERS-1:0]        keyer_clock_enable;
     logic [NUM_KEYERS-1:0]        keyer_clk;
@@ -126,6 +130,8 @@ module donousa_me #(
         .restart     (bist_restart),
         .word_in     (path_word[31:0]),
         .delay       (program_delay),
+        .shadow_delay(shadow_program_delay),
+        .swap        (bank_swap),
         .word_out    (delayed_word[31:0]),
         .bist_hold   (bist_hold),
         .bist_enable (bist_enable),
@@ -142,6 +148,8 @@ module donousa_me #(
         .restart     (bist_restart),
         .word_in     (path_word[63:32]),
         .delay       (preset_delay),
+        .shadow_delay(shadow_preset_delay),
+        .swap        (bank_swap),
         .word_out    (delayed_word[63:32]),
         .bist_hold   (bist_hold),
         .bist_enable (bist_enable),
@@ -187,6 +195,8 @@ module donousa_me #(
             .restart     (restart),
             .word_in     (path_word[32*PATH +: 32]),
             .delay       (keyer_delay[9*i +: 9]),
+            .shadow_delay(shadow_keyer_delay[9*i +: 9]),
+            .swap        (bank_swap),
             .word_out    (delayed_word[32*PATH +: 32]),
             .bist_hold   (bist_hold),
             .bist_enable (bist_enable),
@@ -292,7 +302,11 @@ module donousa_me #(
         .key_source    (key_source),
         .clip          (clip),
         .gain          (gain),
-        .keyer_delay   (keyer_delay)
+        .keyer_delay   (keyer_delay),
+        .swap          (bank_swap),
+        .shadow_program_delay(shadow_program_delay),
+        .shadow_preset_delay (shadow_preset_delay),
+        .shadow_keyer_delay  (shadow_keyer_delay)
     );
 
     // scan chains are stitched after synthesis

@@ -5,6 +5,8 @@ module me_delay_line (
     input  logic        restart,
     input  logic [31:0] word_in,
     input  logic [8:0]  delay,
+    input  logic [8:0]  shadow_delay,
+    input  logic        swap,
     output logic [31:0] word_out,
 
     input  logic        bist_hold,
@@ -21,7 +23,12 @@ module me_delay_line (
     logic [31:0] write_word;
     logic [8:0]  write_pointer;
     logic [9:0]  fill_count;
+    logic [8:0]  next_write_pointer;
+    logic [8:0]  next_delay;
+    logic [8:0]  next_read_pointer;
+    logic [8:0]  line_delay;
     logic [8:0]  read_pointer;
+    logic        read_active;
     logic        read_valid;
     logic        read_bypass;
     logic        read_bank;
@@ -56,7 +63,7 @@ module me_delay_line (
             fill_count <= '0;
         end else begin
             write_word <= word_in;
-            write_pointer <= write_pointer + 9'd1;
+            write_pointer <= next_write_pointer;
             if (restart) begin
                 fill_count <= 10'd1;
             end else if (!fill_count[9]) begin
@@ -65,15 +72,47 @@ module me_delay_line (
         end
     end
 
-    // the delay reaches the read address without a register, so it is
-    // sampled at the read edge together with the bypass and blank decisions
-    assign read_pointer = write_pointer - delay;
+    // pointers and delay for the next edge
+    assign next_write_pointer = write_pointer + 9'd1;
 
-    // ports, off in reset and while the BIST holds the macros
-    assign write_enable_low = port_enable && !write_pointer[8];
-    assign write_enable_high = port_enable && write_pointer[8];
-    assign read_enable_low = port_enable && delay != 9'd0 && !read_pointer[8];
-    assign read_enable_high = port_enable && delay != 9'd0 && read_pointer[8];
+    // The swap selects last, so that the subtractions start from registers and
+    // only the swap decision arrives late from the centre band.
+    assign next_delay = swap ? shadow_delay : delay;
+    assign next_read_pointer = swap ? next_write_pointer - shadow_delay
+                                    : next_write_pointer - delay;
+
+    // Sample the active delay one edge ahead, beside the macros, so that no
+    // macro input depends on a setting register in the centre band. Behind a
+    // closed clock gate these registers keep the delay of the last gated edge,
+    // and the first gated edge is a restart, whose read leaves as the blank word.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            line_delay <= '0;
+            read_pointer <= '0;
+            read_active <= 1'b0;
+        end else begin
+            line_delay <= next_delay;
+            read_pointer <= next_read_pointer;
+            read_active <= next_delay != 9'd0;
+        end
+    end
+
+    // Register the port enables beside the macros too, from the same hold
+    // that loads the BIST engine's port enable at this edge. They are off in
+    // reset and while the BIST holds the macros.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            write_enable_low <= 1'b0;
+            write_enable_high <= 1'b0;
+            read_enable_low <= 1'b0;
+            read_enable_high <= 1'b0;
+        end else begin
+            write_enable_low <= !bist_hold && !next_write_pointer[8];
+            write_enable_high <= !bist_hold && next_write_pointer[8];
+            read_enable_low <= !bist_hold && next_delay != 9'd0 && !next_read_pointer[8];
+            read_enable_high <= !bist_hold && next_delay != 9'd0 && next_read_pointer[8];
+        end
+    end
 
     me_sram_2p_256x32 u_ram_low (
         .clk               (clk),
@@ -115,8 +154,8 @@ module me_delay_line (
             read_bank <= 1'b0;
             bypass_word <= '0;
         end else begin
-            read_valid <= !restart && port_enable && {1'b0, delay} < fill_count;
-            read_bypass <= delay == 9'd0;
+            read_valid <= !restart && port_enable && {1'b0, line_delay} < fill_count;
+            read_bypass <= !read_active;
             read_bank <= read_pointer[8];
             bypass_word <= write_word;
         end

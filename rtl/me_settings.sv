@@ -25,7 +25,12 @@ module me_settings #(
     output logic [NUM_KEYERS*4-1:0]    key_source,
     output logic [NUM_KEYERS*10-1:0]   clip,
     output logic [NUM_KEYERS*12-1:0]   gain,
-    output logic [NUM_KEYERS*9-1:0]    keyer_delay
+    output logic [NUM_KEYERS*9-1:0]    keyer_delay,
+
+    output logic                       swap,
+    output logic [8:0]                 shadow_program_delay,
+    output logic [8:0]                 shadow_preset_delay,
+    output logic [NUM_KEYERS*9-1:0]    shadow_keyer_delay
 );
 
     localparam logic [15:0] IDENTITY = 16'h4D00 + 16'(NUM_KEYERS);
@@ -37,7 +42,6 @@ module me_settings #(
     logic        update_now;
     logic        reference_frame_start;
     logic        commit_swap;
-    logic        swap;
     logic        commit;
     logic [3:0]  reference;
     logic [15:0] read_value;
@@ -46,15 +50,12 @@ module me_settings #(
     logic [9:0]                   shadow_mix;
     logic [3:0]                   shadow_program_source;
     logic [3:0]                   shadow_preset_source;
-    logic [8:0]                   shadow_program_delay;
-    logic [8:0]                   shadow_preset_delay;
     logic [NUM_KEYERS-1:0]        shadow_keyer_on;
     logic [NUM_KEYERS-1:0]        shadow_keyer_shaped;
     logic [NUM_KEYERS-1:0][3:0]   shadow_fill_source;
     logic [NUM_KEYERS-1:0][3:0]   shadow_key_source;
     logic [NUM_KEYERS-1:0][9:0]   shadow_clip;
     logic [NUM_KEYERS-1:0][11:0]  shadow_gain;
-    logic [NUM_KEYERS-1:0][8:0]   shadow_keyer_delay;
 
     me_synchronizer u_request_synchronizer (
         .clk     (clk),
@@ -147,7 +148,7 @@ module me_settings #(
                         4'h2: shadow_key_source[i] <= write_data[3:0];
                         4'h3: shadow_clip[i] <= write_data[9:0];
                         4'h4: shadow_gain[i] <= write_data[11:0];
-                        4'h5: shadow_keyer_delay[i] <= write_data[8:0];
+                        4'h5: shadow_keyer_delay[9*i +: 9] <= write_data[8:0];
                         default: ;
                     endcase
                 end
@@ -212,7 +213,7 @@ module me_settings #(
                     4'h2: read_value[3:0] = shadow_key_source[i];
                     4'h3: read_value[9:0] = shadow_clip[i];
                     4'h4: read_value[11:0] = shadow_gain[i];
-                    4'h5: read_value[8:0] = shadow_keyer_delay[i];
+                    4'h5: read_value[8:0] = shadow_keyer_delay[9*i +: 9];
                     default: ;
                 endcase
             end

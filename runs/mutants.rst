@@ -116,3 +116,55 @@ Survivor 104 stands, for the reason above.
 Mutant 3 was proved equivalent again, and so was mutant 10, the mix's ``product_base_c`` without its reset.
 Both were replaced by new draws, which were caught.
 Coverage, gate-level simulation and the rest of sign-off were not part of this run.
+
+The run on the registered read port
+-----------------------------------
+
+The delay line now registers its port enables beside the macros from the BIST hold, so the expression that
+mutant 104 changed is gone, and the draw on the changed RTL holds no mutant of that kind.
+``signoff run signoff/donousa_me.toml --only lock,design,bench,coverage,mutants`` on the RTL and bench of that
+change:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 32 s
+   PASS  coverage     3 of 3 items passed, 36 s
+   PASS  mutants      2 of 2 items passed, 153 s
+           note: control: set aside by rule, without proof, and redrawn: 101. Each changes only a RAM's idle pins,
+           unused reads or order of words, or scan mode
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result
+   * - all modules
+     - 30 of 30 caught (27 by a failing run, 3 by a hung run), mutants 10 and 18 proved equivalent and redrawn
+   * - control logic
+     - 20 of 20 caught (19 by a failing run, 1 by a hung run), mutant 101 set aside by the tool's rule and
+       redrawn
+   * - coverage
+     - lines 98.69% (752 of 762), branches 97.61% (245 of 251)
+
+Mutant 101 holds the read enable of keyer 3's high macro on while its delay is 0, which changes only unused
+reads.
+Mutant 18 holds keyer 2's port enable at 1 in the read-valid decision and was proved equivalent.
+No mutant survives.
+
+The rule behind survivor 104, that every functional port is off while the BIST holds the macros, is now a
+proved property of the delay line.
+A bench assertion at the twelve macros' enables was written first.
+It reached every macro in the RTL and failed the ``bist`` run on a copy of mutant 104, but sign-off's ``design``
+check rejects a bench that reaches inside the design:
+
+.. code-block:: text
+
+   fail bench/inside: 1 places where the bench reaches inside the design: tb/donousa_me_tb.sv:157
+   bind RM_IHPSG13_2P_256x32_c2_bm_bist
+
+So the assertion is not in the bench.
+``make delay-line-proof`` instead proves, for the real delay line and BIST engine on the free-running and on a
+gated clock, that all four functional enables are off from the edge after the hold is sampled.
+A copy of the delay line with the hold taken out of the low macro's write enable, the form of mutant 104 on the
+changed RTL, fails that property five edges after reset.
+The proof covers one delay line and its BIST engine with stand-in macros, and not the wiring of the top level.

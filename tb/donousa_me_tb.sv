@@ -18,6 +18,7 @@ module donousa_me_tb;
     localparam int RULE_BACKGROUND = 1;
     localparam int RULE_NO_VALID = 2;
     localparam int RULE_BLACK_WHERE_KEYED = 3;
+    localparam int RULE_VALID = 4;
 
     localparam int BIST_IDLE = 0;
     localparam int BIST_RUNNING = 1;
@@ -365,6 +366,11 @@ module donousa_me_tb;
                     rules.list[i].hits++;
                     if (got.valid)
                         error($sformatf("rule %s: output valid at edge %0d", rules.list[i].name, clock_edge));
+                end
+                RULE_VALID: begin
+                    rules.list[i].hits++;
+                    if (!got.valid)
+                        error($sformatf("rule %s: output not valid at edge %0d", rules.list[i].name, clock_edge));
                 end
                 RULE_VALUE: begin
                     if (!active || frame < rules.list[i].frame_first || frame > rules.list[i].frame_last) continue;
@@ -784,6 +790,20 @@ module donousa_me_tb;
         write_register(ADDR_CONTROL, 16'h0002);
     endtask
 
+    // A swap that changes nothing visible leaves the predictor unsure of its edge. The mix therefore steps
+    // at each such update-now, so that the background fixes the swap edge.
+    task automatic update_now_with_mix(input int mix);
+        host.set_register(ADDR_MIX, 16'(mix));
+        update_now();
+    endtask
+
+    // keyer off by update-now, then long enough for its clock gate to close
+    task automatic close_keyer(input int keyer);
+        host.set_register(keyer_address(keyer, 4'h0), 16'h0000);
+        update_now();
+        wait_cycles(80);
+    endtask
+
     // commit, and wait until the swap cleared it; returns the frame of bus 0 that took it
     task automatic commit(output int frame);
         host.post(REQUEST_COMMIT, 1'b0, 8'h00, 16'h0000);
@@ -1014,6 +1034,11 @@ module donousa_me_tb;
         int preset_delays[6] = '{1, 0, 255, 511, 256, 1};
         int keyer_delays[6][5] = '{'{255, 256, 511, 0, 1}, '{0, 1, 255, 256, 511}, '{511, 511, 0, 1, 255},
                                    '{1, 0, 256, 255, 0}, '{256, 255, 1, 511, 256}, '{0, 0, 0, 0, 0}};
+        int swap_program_delays[8] = '{1, 0, 511, 0, 256, 255, 511, 1};
+        int swap_preset_delays[8] = '{511, 0, 1, 0, 255, 256, 1, 511};
+        int swap_keyer_delays[8][5] = '{'{1, 511, 0, 256, 255}, '{0, 0, 1, 0, 511}, '{511, 1, 0, 511, 0},
+                                        '{0, 0, 511, 1, 1}, '{256, 255, 0, 0, 0}, '{255, 256, 256, 511, 256},
+                                        '{511, 1, 255, 0, 1}, '{1, 511, 0, 255, 0}};
         for (int b = 0; b < NUM_BUSES; b++) sources.legal(b);
         sources.full(6);
         sources.full(7);
@@ -1029,6 +1054,40 @@ module donousa_me_tb;
             wait_position(2, 0);
         end
         wait_frame(frame + 1);
+
+        // Every path now takes a bus that is valid on every edge, so the words read on both sides of a swap
+        // are pixels and not blanking. Bus 0 keeps its raster as the reference.
+        for (int b = 2; b < NUM_BUSES; b++) sources.raster[b] = RASTER_ALWAYS;
+        sources.random_values(6, 64, 700, 64, 960);
+        sources.random_values(7, 64, 700, 64, 960);
+        host.set_background(2, 3, 400, 0, 0, 1'b0);
+        for (int i = 1; i <= num_keyers; i++) host.set_keyer(i, 1'b1, 1'b0, 3 + i, 6 + (i % 2), 20, 12'h100, 0);
+        update_now();
+        wait_cycles(600);
+
+        // each path steps between 0, 1, 255, 256 and 511 at commit swaps
+        for (int f = 0; f < 8; f++) begin
+            host.set_register(ADDR_PROGRAM_DELAY, 16'(swap_program_delays[f]));
+            host.set_register(ADDR_PRESET_DELAY, 16'(swap_preset_delays[f]));
+            for (int i = 1; i <= num_keyers; i++)
+                host.set_register(keyer_address(i, 4'h5), 16'(swap_keyer_delays[f][(i - 1) % 5]));
+            commit(frame);
+            wait_position(2, 0);
+        end
+
+        // The same steps backwards by update-now in mid-line. The mix changes at each swap as well, so the
+        // swap edge is fixed by the background and each delay must change at that same edge.
+        for (int f = 6; f >= -1; f--) begin
+            host.set_register(ADDR_PROGRAM_DELAY, 16'(f < 0 ? 0 : swap_program_delays[f]));
+            host.set_register(ADDR_PRESET_DELAY, 16'(f < 0 ? 0 : swap_preset_delays[f]));
+            for (int i = 1; i <= num_keyers; i++)
+                host.set_register(keyer_address(i, 4'h5), 16'(f < 0 ? 0 : swap_keyer_delays[f][(i - 1) % 5]));
+            host.set_register(ADDR_MIX, 16'(200 + 90 * (f + 1)));
+            sync_host();
+            wait_position(1 + (f + 1) % 3, 5 + 7 * (f + 1));
+            update_now();
+        end
+        wait_cycles(700);
     endtask
 
     task automatic run_crosspoint();
@@ -1295,6 +1354,26 @@ module donousa_me_tb;
         host.set_keyer(1, 1'b1, 1'b0, 3, 6, 0, 12'h100, 0);
         update_now();
         wait_frame(source_frame + 2);
+
+        // Keyer 1's delay is changed and swapped while its gate is closed, and the core is reset in
+        // mid-traffic. After the reset its delay is set with the keyer still off, and then it is turned on.
+        for (int b = 9; b < NUM_BUSES; b++) sources.raster[b] = RASTER_ALWAYS;
+        sources.full(11);
+        host.set_background(9, 10, 300, 0, 0, 1'b0);
+        host.set_keyer(1, 1'b1, 1'b0, 10, 11, 0, 12'h100, 200);
+        update_now();
+        wait_cycles(700);
+        close_keyer(1);
+        host.set_register(keyer_address(1, 4'h5), 16'd0);
+        update_now_with_mix(700);
+        wait_cycles(40);
+        core_reset(4);
+        host.set_background(9, 10, 0, 5, 0, 1'b0);
+        host.set_keyer(1, 1'b0, 1'b0, 10, 11, 0, 12'h100, 3);
+        update_now_with_mix(400);
+        host.set_register(keyer_address(1, 4'h0), 16'h0001);
+        update_now_with_mix(800);
+        wait_cycles(400);
     endtask
 
     task automatic run_port_reset();
@@ -1363,6 +1442,7 @@ module donousa_me_tb;
     task automatic run_bist();
         int frame;
         int waited;
+        int rise;
         for (int b = 0; b < NUM_BUSES; b++) sources.legal(b);
         raster_active = 128;
         raster_lines = 8;
@@ -1411,7 +1491,73 @@ module donousa_me_tb;
         if (test_mbist_done !== 1'b0 || test_mbist_fail !== 1'b0) error("done or fail set after an aborted run");
         raster_origin = reset_first_edge + 20;
         wait_frame(source_frame + 1);
+
+        // Keyer 2's delay is changed while its gate is closed, and the keyer is turned on during the hold,
+        // so the release is its restart. With a background valid on every edge the output shows the hold
+        // and the release at the edges of the run timing table.
+        for (int b = 9; b < NUM_BUSES; b++) sources.raster[b] = RASTER_ALWAYS;
+        sources.full(11);
+        host.set_background(9, 10, 300, 0, 0, 1'b0);
+        host.set_keyer(2, 1'b1, 1'b0, 10, 11, 0, 12'h100, 150);
+        update_now();
+        wait_cycles(700);
+        close_keyer(2);
+        host.set_register(keyer_address(2, 4'h5), 16'd0);
+        update_now_with_mix(700);
+
+        // stopped within an element, so the hold is withdrawn at a + 7
+        bist_enable(1'b1);
+        rise = cycle + 1;
+        expect_hold(rise);
+        wait_cycles(60);
+        host.set_register(keyer_address(2, 4'h0), 16'h0001);
+        update_now_with_mix(200);
+        wait_cycles(120);
+        bist_enable(1'b0);
+        expect_release(rise, cycle + 1 + 8, 0);
+        wait_cycles(600);
+
+        // complete, with the keyer closed again at delay 37 and the program delay changed during the hold
+        close_keyer(2);
+        host.set_register(keyer_address(2, 4'h5), 16'd37);
+        host.set_register(ADDR_MIX, 16'd900);
+        commit(frame);
+        bist_enable(1'b1);
+        rise = cycle + 1;
+        expect_hold(rise);
+        wait_cycles(100);
+        host.set_register(ADDR_PROGRAM_DELAY, 16'd9);
+        host.set_register(keyer_address(2, 4'h0), 16'h0001);
+        update_now_with_mix(100);
+        waited = 0;
+        while (test_mbist_done !== 1'b1 && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+        end
+        wait_cycles(30);
+        bist_enable(1'b0);
+        expect_release(rise, cycle + 1 + 3, 9);
+        wait_cycles(700);
     endtask
+
+    // Output edges of a hold from a rise at edge a to a restart at edge r, with the program path valid on
+    // every edge and its delay d after the release. The last word before the hold leaves the delay line at
+    // a + 5, and the first one after it at r + 3 + d.
+    function automatic void expect_hold(int rise);
+        int last_before;
+        last_before = rise + 5 + 10 + 2 * num_keyers;
+        rules.add(RULE_VALID, $sformatf("last word before the hold of edge %0d", rise), 0, NEVER,
+                  last_before - 20, last_before, 0, 0, 1, 0, 0, 0, 0);
+    endfunction
+
+    function automatic void expect_release(int rise, int restart, int delay);
+        int first_after;
+        first_after = restart + 3 + delay + 10 + 2 * num_keyers;
+        rules.add(RULE_NO_VALID, $sformatf("hold of edge %0d", rise), 0, NEVER, rise + 16 + 2 * num_keyers,
+                  first_after - 1, 0, 0, 1, 0, 0, 0, 0);
+        rules.add(RULE_VALID, $sformatf("first word after the restart of edge %0d", restart), 0, NEVER,
+                  first_after, first_after + 20, 0, 0, 1, 0, 0, 0, 0);
+    endfunction
 
     task automatic run_divide_out();
         int frame;
@@ -1482,6 +1628,7 @@ module donousa_me_tb;
     task automatic run_keyer_gating();
         int frame;
         int first;
+        int reopen_delays[8] = '{37, 0, 511, 0, 1, 0, 256, 255};
         for (int b = 0; b < NUM_BUSES; b++) sources.legal(b);
         sources.offset[7] = frame_length() - 200;
         sources.raster[8] = RASTER_ALWAYS;
@@ -1536,6 +1683,42 @@ module donousa_me_tb;
         rules.add(RULE_BACKGROUND, "keyer off by update-now leaves the background", 0, NEVER, cycle + 60,
                  cycle + 2 * frame_length(), 0, 0, 1, 0, 0, 0, 0);
         wait_frame(source_frame + 2);
+        wait_frame(source_frame + 1);
+
+        // Keyer 1 keys a random fill over a mix, all on buses valid on every edge. Each time its gate is
+        // closed its delay is changed and swapped, so the delay line's read registers still hold the old
+        // delay when the gate opens. The read at the restart must leave blank, and the new delay must hold
+        // exactly from the next read on.
+        sources.raster[6] = RASTER_ALWAYS;
+        sources.raster[11] = RASTER_ALWAYS;
+        host.set_background(9, 6, 500, 0, 0, 1'b0);
+        host.set_keyer(1, 1'b1, 1'b0, 11, 10, 0, 12'h100, 100);
+        update_now();
+        wait_cycles(600);
+        foreach (reopen_delays[k]) begin
+            close_keyer(1);
+            host.set_register(keyer_address(1, 4'h5), 16'(reopen_delays[k]));
+            if (k % 2 == 0) begin
+                update_now_with_mix(100 + 40 * k);
+            end else begin
+                host.set_register(ADDR_MIX, 16'(100 + 40 * k));
+                commit(frame);
+            end
+            wait_cycles(40);
+            host.set_register(keyer_address(1, 4'h0), 16'h0001);
+            update_now_with_mix(600 + 40 * k);
+            wait_cycles(reopen_delays[k] + 120);
+        end
+
+        // a delay raised past the fill count soon after the restart reads blank until the ring holds it
+        close_keyer(1);
+        host.set_register(keyer_address(1, 4'h5), 16'd2);
+        update_now_with_mix(50);
+        host.set_register(keyer_address(1, 4'h0), 16'h0001);
+        update_now_with_mix(950);
+        host.set_register(keyer_address(1, 4'h5), 16'd450);
+        update_now_with_mix(300);
+        wait_cycles(700);
     endtask
 
     task automatic run_random();

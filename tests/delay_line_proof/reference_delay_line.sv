@@ -1,0 +1,181 @@
+// the read port before it was registered, as reference for the proof
+module reference_delay_line (
+    input  logic        clk,
+    input  logic        reset_n,
+
+    input  logic        restart,
+    input  logic [31:0] word_in,
+    input  logic [8:0]  delay,
+    output logic [31:0] word_out,
+
+    input  logic        bist_hold,
+    input  logic        bist_enable,
+    input  logic [7:0]  bist_address,
+    input  logic        bist_read,
+    input  logic        bist_write,
+    input  logic        bist_data,
+    output logic        bist_fail
+);
+
+    localparam logic [31:0] BLANK_WORD = {10'd64, 10'd512, 10'd0, 2'b00};
+
+    logic [31:0] write_word;
+    logic [8:0]  write_pointer;
+    logic [9:0]  fill_count;
+    logic [8:0]  read_pointer;
+    logic        read_valid;
+    logic        read_bypass;
+    logic        read_bank;
+    logic [31:0] bypass_word;
+    logic [31:0] capture_low;
+    logic [31:0] capture_high;
+    logic [31:0] read_data_low;
+    logic [31:0] read_data_high;
+    logic        capture_valid;
+    logic        capture_bypass;
+    logic        capture_bank;
+    logic [31:0] capture_bypass_word;
+
+    logic        port_enable;
+    logic        macro_bist_enable;
+    logic        macro_write_enable;
+    logic [7:0]  macro_write_address;
+    logic        macro_write_data;
+    logic        macro_read_enable;
+    logic [7:0]  macro_read_address;
+
+    logic        write_enable_low;
+    logic        write_enable_high;
+    logic        read_enable_low;
+    logic        read_enable_high;
+
+    // write register, pointer and fill count
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            write_word <= '0;
+            write_pointer <= '0;
+            fill_count <= '0;
+        end else begin
+            write_word <= word_in;
+            write_pointer <= write_pointer + 9'd1;
+            if (restart) begin
+                fill_count <= 10'd1;
+            end else if (!fill_count[9]) begin
+                fill_count <= fill_count + 10'd1;
+            end
+        end
+    end
+
+    // the delay reaches the read address without a register, so it is
+    // sampled at the read edge together with the bypass and blank decisions
+    assign read_pointer = write_pointer - delay;
+
+    // ports, off in reset and while the BIST holds the macros
+    assign write_enable_low = port_enable && !write_pointer[8];
+    assign write_enable_high = port_enable && write_pointer[8];
+    assign read_enable_low = port_enable && delay != 9'd0 && !read_pointer[8];
+    assign read_enable_high = port_enable && delay != 9'd0 && read_pointer[8];
+
+    me_sram_2p_256x32 u_ram_low (
+        .clk               (clk),
+        .write_enable      (write_enable_low),
+        .write_address     (write_pointer[7:0]),
+        .write_data        (write_word),
+        .read_enable       (read_enable_low),
+        .read_address      (read_pointer[7:0]),
+        .read_data         (read_data_low),
+        .bist_enable       (macro_bist_enable),
+        .bist_write_enable (macro_write_enable),
+        .bist_write_address(macro_write_address),
+        .bist_write_data   ({32{macro_write_data}}),
+        .bist_read_enable  (macro_read_enable),
+        .bist_read_address (macro_read_address)
+    );
+
+    me_sram_2p_256x32 u_ram_high (
+        .clk               (clk),
+        .write_enable      (write_enable_high),
+        .write_address     (write_pointer[7:0]),
+        .write_data        (write_word),
+        .read_enable       (read_enable_high),
+        .read_address      (read_pointer[7:0]),
+        .read_data         (read_data_high),
+        .bist_enable       (macro_bist_enable),
+        .bist_write_enable (macro_write_enable),
+        .bist_write_address(macro_write_address),
+        .bist_write_data   ({32{macro_write_data}}),
+        .bist_read_enable  (macro_read_enable),
+        .bist_read_address (macro_read_address)
+    );
+
+    // read stage
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            read_valid <= 1'b0;
+            read_bypass <= 1'b0;
+            read_bank <= 1'b0;
+            bypass_word <= '0;
+        end else begin
+            read_valid <= !restart && port_enable && {1'b0, delay} < fill_count;
+            read_bypass <= delay == 9'd0;
+            read_bank <= read_pointer[8];
+            bypass_word <= write_word;
+        end
+    end
+
+    // capture at the macro pins
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            capture_low <= '0;
+            capture_high <= '0;
+            capture_valid <= 1'b0;
+            capture_bypass <= 1'b0;
+            capture_bank <= 1'b0;
+            capture_bypass_word <= '0;
+        end else begin
+            capture_low <= read_data_low;
+            capture_high <= read_data_high;
+            capture_valid <= read_valid && !restart;
+            capture_bypass <= read_bypass;
+            capture_bank <= read_bank;
+            capture_bypass_word <= bypass_word;
+        end
+    end
+
+    // output
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            word_out <= BLANK_WORD;
+        end else if (restart || !capture_valid) begin
+            word_out <= BLANK_WORD;
+        end else if (capture_bypass) begin
+            word_out <= capture_bypass_word;
+        end else if (capture_bank) begin
+            word_out <= capture_high;
+        end else begin
+            word_out <= capture_low;
+        end
+    end
+
+    me_bist_engine u_bist_engine (
+        .clk                (clk),
+        .reset_n            (reset_n),
+        .bist_hold          (bist_hold),
+        .bist_enable        (bist_enable),
+        .bist_address       (bist_address),
+        .bist_read          (bist_read),
+        .bist_write         (bist_write),
+        .bist_data          (bist_data),
+        .port_enable        (port_enable),
+        .macro_bist_enable  (macro_bist_enable),
+        .macro_write_enable (macro_write_enable),
+        .macro_write_address(macro_write_address),
+        .macro_write_data   (macro_write_data),
+        .macro_read_enable  (macro_read_enable),
+        .macro_read_address (macro_read_address),
+        .read_data_low      (capture_low),
+        .read_data_high     (capture_high),
+        .bist_fail          (bist_fail)
+    );
+
+endmodule
