@@ -102,14 +102,27 @@ With double spacing as well, the global router overflowed the channels and
 took the rule off delay lines' trunk nets.
 The clock tree stage gives the rule to the nets that feed only buffers,
 clock gates and the tree builder's dummy inverters, whose outputs are open.
-The router narrows a trunk wire to the default width over its last few
-microns to a pin.
+The detailed router draws a trunk wire at the default width near each cell
+pin (OpenROAD TritonRoute, ``FlexDRWorker::routeNet_prep`` and
+``FlexDRWorker::splitPathSeg``).
+Its taper region is the box of the pin's access points grown by three
+Metal1 pitches on Metal1 and Metal2, with the upper edges rounded up to the
+next line of the routing grid, and one grid line beyond that box on every
+side.
+The trunk check accepts a single-width piece of at most 4 um only inside
+that region, with the pin's box for the access points and a track pitch for
+a grid step, so the region reaches 1.26 um and one track pitch below and to
+the left of the pin, and 1.26 um and two track pitches above and to the
+right.
 
 The macros' clock pins are taken off the tree before it is built and are
 driven afterwards from a higher net of their clock's tree, so that they lead
 the registers of their channel by at least 1 ns at the slow corner.
 That lead meets the macros' input hold of about 1.0 ns at the slow corner
 without delay cells, and gives the macro read path the same nanosecond.
+It takes the same nanosecond from every path into a macro input, so each
+of those inputs comes from a register of its own channel, with at most one
+gate between, and no path from the centre band ends at a macro pin.
 A keyer's gated tree is too shallow for the lead, so its pair hangs on a
 copy of its clock gate fed from the ungated tree above the gate.
 

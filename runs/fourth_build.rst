@@ -219,6 +219,7 @@ single-width Metal2 piece each, 2.1 um from a pin, against the 2 um it allows
 for tapers.
 The routed database before the ECO round had three such pieces, at 2.1 and
 2.2 um.
-The router tapers a rule's wire within three Metal2 pitches of each access
-point of a pin and carries the taper one grid step further, and neither
-``detailed_route`` nor ``create_ndr`` sets that distance.
+The router tapers a rule's wire inside the box of a pin's access points
+grown by three Metal1 pitches and carries the taper one grid line further,
+and neither ``detailed_route`` nor ``create_ndr`` sets that distance.
+The clock trunk taper record measures the two pieces against that region.

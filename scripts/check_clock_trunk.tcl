@@ -138,6 +138,71 @@ proc wire_segments {wire} {
     return $segments
 }
 
+# The detailed router (TritonRoute, FlexDRWorker::routeNet_prep and splitPathSeg) draws a wire with a non-default
+# rule at the default width inside a box around each cell pin of the net. The box is the bounding box of the pin's
+# access points grown by three pitches of their layer, on that layer and, from Metal1, the layer above. Its upper
+# edges are rounded up to the next line of the routing grid, and a taper runs on to one grid line beyond either
+# edge, so the region reaches one grid step further on the upper side. The pin's box stands in for the box of its
+# access points, which it contains, and the track pitch of each direction for a grid step.
+proc taper_region {iterm} {
+    set low 0
+    set high 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set layer [$shape getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            set level [$layer getRoutingLevel]
+            if {!$low || $level < $low} {
+                set low $level
+                set pitch [$layer getPitch]
+            }
+            set high [expr {max($high, $level)}]
+        }
+    }
+    if {!$low} {
+        return -code error "no routing layer in pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {$low == 1} {
+        set high 2
+    }
+
+    # grid steps from the preferred tracks of the region's layers
+    if {![dict exists $::grid_steps $low $high]} {
+        set steps [dict create HORIZONTAL inf VERTICAL inf]
+        for {set level $low} {$level <= $high} {incr level} {
+            set layer [$::tech findRoutingLayer $level]
+            set grid [$::block findTrackGrid $layer]
+            if {$grid eq "NULL"} {
+                return -code error "no tracks on [$layer getName]"
+            }
+            set direction [$layer getDirection]
+            if {$direction eq "HORIZONTAL"} {
+                set count [$grid getNumGridPatternsY]
+                set getter getGridPatternY
+            } else {
+                set count [$grid getNumGridPatternsX]
+                set getter getGridPatternX
+            }
+            for {set i 0} {$i < $count} {incr i} {
+                set step [lindex [$grid $getter $i] 2]
+                dict set steps $direction [expr {min([dict get $steps $direction], $step)}]
+            }
+        }
+        if {[dict get $steps HORIZONTAL] == inf || [dict get $steps VERTICAL] == inf} {
+            return -code error "no track step in both directions on routing levels $low to $high"
+        }
+        dict set ::grid_steps $low $high $steps
+    }
+    set steps [dict get $::grid_steps $low $high]
+    set step_x [dict get $steps VERTICAL]
+    set step_y [dict get $steps HORIZONTAL]
+
+    set box [$iterm getBBox]
+    set radius [expr {3 * $pitch}]
+    return [list $low $high [expr {[$box xMin] - $radius - $step_x}] [expr {[$box yMin] - $radius - $step_y}] \
+        [expr {[$box xMax] + $radius + 2 * $step_x}] [expr {[$box yMax] + $radius + 2 * $step_y}]]
+}
+
 if {[catch {
     if {![file exists $input]} {
         error "no database $input"
@@ -154,9 +219,10 @@ if {[catch {
     if {$block eq "NULL"} {
         error "no block in $input"
     }
-    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set tech [[ord::get_db] getTech]
+    set dbu [$tech getDbUnitsPerMicron]
     set taper_length [expr {round(4.0 * $dbu)}]
-    set taper_reach [expr {round(2.0 * $dbu)}]
+    set grid_steps [dict create]
 
     set failed_nets {}
     set summaries {}
@@ -189,10 +255,11 @@ if {[catch {
                 dict incr counts unrouted
             }
             set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+            set regions [lmap iterm [$net getITerms] {taper_region $iterm}]
             set narrow 0
             set narrow_length 0
             set reach 0
-            set net_narrowest ""
+            set farthest ""
             foreach segment $segments {
                 lassign $segment layer width length x0 y0 x1 y1
                 set ratio [expr {double($width) / [$layer getWidth]}]
@@ -209,9 +276,6 @@ if {[catch {
                 if {$narrowest eq "" || $ratio < [lindex $narrowest 0]} {
                     set narrowest [list $ratio $width $name [$net getName]]
                 }
-                if {$net_narrowest eq "" || $ratio < [lindex $net_narrowest 0]} {
-                    set net_narrowest [list $ratio $width $name $x0 $y0]
-                }
                 if {$width >= 2 * [$layer getWidth]} continue
 
                 # how far a narrow segment lies from the nearest pin of its net
@@ -222,22 +286,37 @@ if {[catch {
                     set gap [expr {min($gap, $dx + $dy)}]
                 }
 
-                # The router narrows a wire with a rule to the default width over the last few microns to a pin,
-                # whose own width the current already has to pass. Such a taper is counted, not failed.
-                if {$length <= $taper_length && $gap <= $taper_reach} {
+                # A taper of the router lies wholly inside the taper region of one pin of its net, on one of the
+                # region's layers. The current through it already has to pass the pin's own width, so a taper is
+                # counted, not failed.
+                set level [$layer getRoutingLevel]
+                set tapered 0
+                foreach region $regions {
+                    lassign $region low high xlo ylo xhi yhi
+                    if {$length <= $taper_length && $level >= $low && $level <= $high && min($x0, $x1) >= $xlo
+                            && max($x0, $x1) <= $xhi && min($y0, $y1) >= $ylo && max($y0, $y1) <= $yhi} {
+                        set tapered 1
+                        break
+                    }
+                }
+                if {$tapered} {
                     dict incr counts taper_segments
                     dict incr counts taper_length $length
                     continue
                 }
                 incr narrow
                 incr narrow_length $length
+                if {$farthest eq "" || $gap > $reach} {
+                    set farthest [list $width $name $x0 $y0 $x1 $y1]
+                }
                 set reach [expr {max($reach, $gap)}]
             }
             if {$narrow} {
-                lassign $net_narrowest ratio width name x0 y0
+                lassign $farthest width name x0 y0 x1 y1
                 lappend problems [format "%d of %d segments under twice the default width, %.1f um in all, up to\
-                    %.1f um from a pin, narrowest %.3f um on %s at (%.3f, %.3f) um" $narrow [llength $segments] \
-                    [microns $narrow_length] [microns $reach] [microns $width] $name [microns $x0] [microns $y0]]
+                    %.1f um from a pin, farthest %.3f um wide on %s from (%.3f, %.3f) to (%.3f, %.3f) um" $narrow \
+                    [llength $segments] [microns $narrow_length] [microns $reach] [microns $width] $name \
+                    [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
                 dict incr counts narrow_nets
                 dict incr counts narrow_segments $narrow
                 dict incr counts narrow_length $narrow_length
