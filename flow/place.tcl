@@ -10,6 +10,65 @@ set dbu [$tech getDbUnitsPerMicron]
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Move every register that drives a macro input, with the buffers between them, to the middle of the macro pins
+# that it drives, and let legalization put it into the channel. The timing-driven placer leaves some beside their
+# other loads in the centre band, where the macros' clock lead takes a nanosecond from their paths.
+proc macro_loads {net buffers_name} {
+    upvar $buffers_name buffers
+    set pins {}
+    foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {![$load isInputSignal]} {
+            continue
+        }
+        if {[$master isBlock]} {
+            lappend pins $load
+        } elseif {[string match sg13g2_buf_* [$master getName]]} {
+            foreach output [[$load getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set found [macro_loads [$output getNet] buffers]
+                    if {[llength $found] > 0} {
+                        lappend buffers [$load getInst]
+                        lappend pins {*}$found
+                    }
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set buffers {}
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pins {*}[macro_loads [$iterm getNet] buffers]
+        }
+    }
+    if {[llength $pins] == 0} {
+        continue
+    }
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set box [$pin getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach cell [list $inst {*}$buffers] {
+        set master [$cell getMaster]
+        $cell setLocation [expr {$x / [llength $pins] - [$master getWidth] / 2}] \
+            [expr {$y / [llength $pins] - [$master getHeight] / 2}]
+    }
+    incr moved
+}
+puts "registers moved beside their macro pins: $moved"
+
 # The port that clocks a register, traced back through clock gates and buffers.
 proc clock_port {iterm} {
     set net [$iterm getNet]

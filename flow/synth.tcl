@@ -15,8 +15,14 @@ read_liberty -lib $liberty
 read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # elaborate
-read_slang --top $top -G NUM_KEYERS=$::env(NUM_KEYERS) {*}$::env(DESIGN_FILES)
+read_slang --best-effort-hierarchy --top $top -G NUM_KEYERS=$::env(NUM_KEYERS) {*}$::env(DESIGN_FILES)
 hierarchy -check -top $top
+
+# Keep the BIST engines apart until they are mapped, since synthesis would
+# otherwise merge the equal registers of the program and preset lines into
+# one flop between their channels, which then drives both lines' macros.
+select -assert-mod-count [expr {$::env(NUM_KEYERS) + 2}] me_bist_engine*
+setattr -mod -set keep_hierarchy 1 me_bist_engine*
 flatten
 
 # generic synthesis
@@ -40,6 +46,8 @@ abc -D $::env(CLOCK_PERIOD_PS) -liberty $liberty {*}$dont_use_args -constr $out_
     -script {+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c}
 
 # clean up and tie constants
+setattr -mod -unset keep_hierarchy me_bist_engine*
+flatten
 splitnets
 setundef -zero
 opt_clean -purge
