@@ -63,6 +63,19 @@ The gaps beside the columns hold no rows, and soft blockages 20 um deep keep
 the mouths of the channels and gaps free for the nets that turn there.
 The floorplan script takes the number of columns from ``NUM_KEYERS``.
 
+After global placement, every register that drives a macro input directly
+is moved to the middle of the macro pins that it drives, and legalization
+puts it into the channel.
+The timing-driven placer had left some of them in the centre band beside
+their other loads.
+Registers that reach the macros through buffers stay where the placer put
+them.
+Most of these are write registers, which also feed the bypass register in
+the centre band, so moving them with their buffers doubled the nets through
+the gaps, and the global router then overflowed the channels.
+``scripts/reports/macro_input_paths.tcl`` reports, for each timed macro
+input, its worst path and whether that path starts in the centre band.
+
 Pins
 ----
 

@@ -10,62 +10,36 @@ set dbu [$tech getDbUnitsPerMicron]
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# Move every register that drives a macro input, with the buffers between them, to the middle of the macro pins
-# that it drives, and let legalization put it into the channel. The timing-driven placer leaves some beside their
-# other loads in the centre band, where the macros' clock lead takes a nanosecond from their paths.
-proc macro_loads {net buffers_name} {
-    upvar $buffers_name buffers
-    set pins {}
-    foreach load [$net getITerms] {
-        set master [[$load getInst] getMaster]
-        if {![$load isInputSignal]} {
-            continue
-        }
-        if {[$master isBlock]} {
-            lappend pins $load
-        } elseif {[string match sg13g2_buf_* [$master getName]]} {
-            foreach output [[$load getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    set found [macro_loads [$output getNet] buffers]
-                    if {[llength $found] > 0} {
-                        lappend buffers [$load getInst]
-                        lappend pins {*}$found
-                    }
-                }
-            }
-        }
-    }
-    return $pins
-}
-
+# Move every register that drives a macro input directly to the middle of the macro pins that it drives, and let
+# legalization put it into the channel. The timing-driven placer leaves some beside their other loads in the centre
+# band, where the macros' clock lead takes a nanosecond from their paths. Registers behind buffers stay, since the
+# write registers among them also feed the bypass in the centre band, and moving them with their buffers doubled
+# the nets through the gaps and overflowed the channels.
 set moved 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} {
         continue
     }
-    set buffers {}
-    set pins {}
+    set xs {}
+    set ys {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend pins {*}[macro_loads [$iterm getNet] buffers]
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock] && [$load isInputSignal]} {
+                set box [$load getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
         }
     }
-    if {[llength $pins] == 0} {
-        continue
+    if {[llength $xs] > 0} {
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [[$inst getMaster] getWidth] / 2}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [[$inst getMaster] getHeight] / 2}]
+        $inst setLocation $x $y
+        incr moved
     }
-    set x 0
-    set y 0
-    foreach pin $pins {
-        set box [$pin getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-    }
-    foreach cell [list $inst {*}$buffers] {
-        set master [$cell getMaster]
-        $cell setLocation [expr {$x / [llength $pins] - [$master getWidth] / 2}] \
-            [expr {$y / [llength $pins] - [$master getHeight] / 2}]
-    }
-    incr moved
 }
 puts "registers moved beside their macro pins: $moved"
 
