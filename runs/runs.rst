@@ -197,3 +197,21 @@ The record of each run that decided something is named in the last column.
      - 0
      - 718,038
      - Release 1.0 run
+   * - New RTL, registers and their buffers moved into the channels
+     - global route, stopped after two rounds of extra iterations
+     -
+     -
+     -
+     - not cleared
+     -
+     -
+     - Macro inputs from the channels
+   * - Release run, clean build of 2196dfc
+     - whole sign-off, recorded
+     - +0.149
+     - 0.000
+     - 0.056
+     - 0
+     - 0
+     - 729,044
+     - Release 1.1 run
