@@ -178,7 +178,7 @@ Figures of the current views
 ----------------------------
 
 The figures below were read from ``build/views`` as built from commit
-6edb793 by the release run's ``make -C flow``.
+2196dfc by the release run's ``make -C flow``.
 
 .. list-table::
    :header-rows: 1
@@ -196,22 +196,25 @@ The figures below were read from ``build/views`` as built from commit
      - Metal3 on the west and east edges, Metal2 on the south edge
      - ``donousa_me.lef``
    * - ``clk`` tree latency, min and max
-     - 1.036 and 2.433 ns slow, 0.706 and 1.614 ns typical, 0.505 and
-       1.162 ns fast
+     - 1.047 and 2.453 ns slow, 0.715 and 1.626 ns typical, 0.513 and
+       1.164 ns fast
      - ``donousa_me_*.lib``
    * - ``reg_clk`` tree latency, min and max
-     - 0.434 and 0.468 ns slow, 0.283 and 0.312 ns typical, 0.193 and
-       0.220 ns fast
+     - 0.439 and 0.468 ns slow, 0.288 and 0.312 ns typical, 0.198 and
+       0.219 ns fast
      - ``donousa_me_*.lib``
    * - setup and hold of the 276 source inputs at the slow corner
-     - setup -1.202 to 0.273 ns, hold 0.487 to 1.449 ns
+     - setup -1.166 to -0.272 ns, hold 0.793 to 1.470 ns
      - ``donousa_me_slow.lib``
 
-The release run's sign-off found setup 0.184 ns short on two endpoints and
-two pins over the slew limit on that layout, so these views come from a
-layout that is not signed off.
-The views check passed its 27 checks on them, and each of its 10 planted
-faults failed it.
+The release run's sign-off met setup and hold on that layout, with a worst
+setup slack of 0.149 ns and a worst hold slack of 0.056 ns.
+It found two SRAM data pins of the preset pair over the slew limit, 0.602 ns
+against 0.595 ns, and its slack check failed on an entry of
+``signoff/pending`` for a setup miss that no longer occurs.
+These views therefore come from a layout that is not signed off.
+The views check passed its 27 checks on them, and the fault script's eight
+planted faults failed it in each of the 10 ways that the script expects.
 
 Rebuilding and checking
 -----------------------

@@ -9,7 +9,7 @@ This document gives what the chip's floorplan, supply, clocks, timing and
 test must provide for the block.
 
 Figures name the run that made them.
-They come from the release run, a clean build of 6edb793 with its whole
+They come from the release run, a clean build of 2196dfc with its whole
 sign-off run at the peak workload, as ``make reports`` writes them to
 ``build/reports``, and from the views that the run built.
 The block is not signed off, as the README's open items state.
@@ -77,7 +77,7 @@ that crosses the other rail's square must carry no TopVia2 there.
 The current of each tap is the sum of the currents in the solve's
 segments that leave its square.
 Each rail's five taps add up to the workload's power over the 1.2 V
-supply (97.05 mA), against an even share of 19.41 mA a tap.
+supply (98.39 mA), against an even share of 19.68 mA a tap.
 
 .. list-table::
    :header-rows: 1
@@ -92,36 +92,36 @@ supply (97.05 mA), against an even share of 19.41 mA a tap.
      - 230.88
      - 224.88 to 240.88
      - 204.88 to 220.88
-     - 17.97
+     - 18.02
      - 17.48
    * - 2
      - 692.64
      - 686.64 to 702.64
      - 666.64 to 682.64
-     - 18.71
-     - 18.27
+     - 18.76
+     - 18.33
    * - 3
      - 1,154.40
      - 1,148.40 to 1,164.40
      - 1,128.40 to 1,144.40
-     - 22.08
      - 22.35
+     - 22.61
    * - 4
      - 1,616.16
      - 1,610.16 to 1,626.16
      - 1,590.16 to 1,606.16
-     - 19.82
-     - 19.78
+     - 20.42
+     - 20.40
    * - 5
      - 2,077.92
      - 2,071.92 to 2,087.92
      - 2,051.92 to 2,067.92
-     - 18.47
-     - 19.18
+     - 18.83
+     - 19.57
 
 Every square spans y = 695.08 to 711.08 um.
-The currents are at the peak workload's power of 116.46 mW, and grow with
-it, so the largest tap carries 27.94 mA at 1.25 times that power.
+The currents are at the peak workload's power of 118.06 mW, and grow with
+it, so the largest tap carries 28.26 mA at 1.25 times that power.
 At the block's own bar of 60% of the technology LEF's 10 mA a cut, that tap
 needs at least five TopVia2 cuts.
 
@@ -138,21 +138,23 @@ With ideal sources at the squares, the block's own drop takes part of it:
      - Left of the 2% for the chip
      - Worst pin
    * - ``VDD``
-     - 5.92 mV, 0.494%
-     - 7.40 mV, 0.617%
-     - 1.383%, 16.6 mV
-     - an antenna diode on the west edge, Metal1 at (6.96, 695.52) um
+     - 6.32 mV, 0.527%
+     - 7.90 mV, 0.659%
+     - 1.341%, 16.1 mV
+     - a source capture register on the west edge, Metal1 at (14.45,
+       687.47) um
    * - ``VSS``
-     - 5.76 mV, 0.480%
-     - 7.20 mV, 0.600%
-     - 1.400%, 16.8 mV
-     - a repair buffer in the south band, Metal1 at (819.72, 193.16) um
+     - 5.35 mV, 0.446%
+     - 6.69 mV, 0.557%
+     - 1.443%, 17.3 mV
+     - a repair buffer in the channel of keyer 1's pair in the north band,
+       Metal1 at (821.24, 1213.08) um
 
 The chip's own drop from its supply to the squares adds to the block's drop
 at every cell, so the chip's grid must hold its drop at the ten squares
 within the remainder.
 The electromigration check of the block judged every supply wire and via
-of the block at 1.25 times the workload's current, with 52.5% of the DC
+of the block at 1.25 times the workload's current, with 54.2% of the DC
 limit on a Metal1 rail as its highest share against the bar of 60%.
 The chip's TopVia2 and TopMetal2 are not part of that check.
 
@@ -163,17 +165,24 @@ Clocks and resets
 Every crossing between them passes a two-flop synchronizer or is qualified
 by one, so the chip need not relate their phases.
 
-In the final netlist of 6edb793 the ``clk`` tree serves 5,054 registers
+In the final netlist of 2196dfc the ``clk`` tree serves 5,201 registers
 and the 48 clock pins of the SRAMs.
 It runs from the port through a trunk routed at double width to leaf
 buffers of at most eight sinks, with a clock gate for each keyer's delay
 line and keyer, one for the divide-out and one for the BIST engine.
 The SRAMs' clock pins are fed from a higher net of the tree, so they lead
 the registers of their channel by about 1 ns.
+
+From 2196dfc on, every functional input of an SRAM is driven by a register
+of its own delay line, as the delay line section of the specification
+describes, so no path from the settings ends at an SRAM pin.
+The change leaves the ports, the constraints and the form of the views as
+they were, and shows only in the figures of this document.
+
 The ``reg_clk`` tree serves the 62 registers of the register port.
 The timing model gives each clock port its tree's latency as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from the views
-of the release run, built from 6edb793:
+of the release run, built from 2196dfc:
 
 .. list-table::
    :header-rows: 1
@@ -184,15 +193,15 @@ of the release run, built from 6edb793:
      - Fast, min and max (ns)
      - Port capacitance, slow (pF)
    * - ``clk``
-     - 1.036, 2.433
-     - 0.706, 1.614
-     - 0.505, 1.162
-     - 0.265
+     - 1.047, 2.453
+     - 0.715, 1.626
+     - 0.513, 1.164
+     - 0.254
    * - ``reg_clk``
-     - 0.434, 0.468
-     - 0.283, 0.312
-     - 0.193, 0.220
-     - 0.101
+     - 0.439, 0.468
+     - 0.288, 0.312
+     - 0.198, 0.219
+     - 0.123
 
 The chip's clock tree must take each port as a sink with this latency and
 balance it against the chip's registers that drive or capture the block's
@@ -239,8 +248,9 @@ Port timing
 The budgets are those of the interface document.
 In the handed constraints each port's delay is set against a register
 clock pin near the mean clock arrival of the layout (``-reference_pin``),
-``u_compositor.u_mix.mix_scale[7]$_DFF_PN0_/CLK`` for ``clk`` and
-``u_register_port.address[2]$_DFFE_PP_/CLK`` for ``reg_clk``.
+``u_compositor.g_keyer[2].u_blend.composite_key_out[0]$_DFF_PN0_/CLK``
+for ``clk`` and ``u_register_port.reg_rdata[6]$_DFFE_PN0P_/CLK`` for
+``reg_clk``.
 Minimum delays are 0 ns, so hold is met against a pin that changes at the
 clock edge.
 
@@ -304,7 +314,7 @@ and ``scan_out[i]`` for chain i.
      - Registers
    * - 0 to 6
      - ``clk``
-     - 722 each
+     - 743 each
    * - 7
      - ``reg_clk``
      - 62
@@ -314,11 +324,11 @@ The tester shifts with ``scan_en`` and ``test_mode`` high, both clocks at
 No chain crosses a clock, no chain is inverted and none ends on a
 synchronizer's first stage.
 ``test_mode`` opens every clock gate and takes the resets from the pins.
-A load takes 722 shift cycles, 28.9 us.
+A load takes 743 shift cycles, 29.7 us.
 ``make scan-shift`` shifted a pattern through every chain of the final
-netlist of 6edb793 in the release run and measured these lengths, and that
-run's sign-off timed the ``shift`` mode with a setup slack of 2.169 ns and a
-hold slack of 0.078 ns.
+netlist of 2196dfc in the release run and measured these lengths, and that
+run's sign-off timed the ``shift`` mode with a setup slack of 0.995 ns at
+the slow corner and a hold slack of 0.056 ns at the fast corner.
 
 The memory BIST runs March C- on all twelve SRAMs at 140 MHz, with
 ``scan_en`` and ``test_mode`` low and both resets released.
@@ -335,7 +345,7 @@ The memory BIST runs March C- on all twelve SRAMs at 140 MHz, with
 A fall of the enable before done stops the run, and done stays low.
 During a run the output is black and invalid, and register accesses are
 served.
-``make bist-netlist`` ran the BIST on the final netlist of 6edb793 with
+``make bist-netlist`` ran the BIST on the final netlist of 2196dfc with
 every keyer off, as after reset.
 It finished at edge a + 1551 with fail low on the kit's SRAM model, and
 raised fail with a stuck bit in a keyer's pair and in the program pair.
@@ -348,7 +358,7 @@ a whole and density is checked after that fill.
 ``make density`` measures the block's own density per layer on the final
 GDS, over the die and in the kit's windows of 800 um stepped by 400 um, and
 writes it to ``build/reports/density.txt``.
-The table gives the final GDS of 6edb793, as the release run built it.
+The table gives the final GDS of 2196dfc, as the release run built it.
 No layer reaches its maximum in any window, and most lie under the kit's
 minimum, which the chip's fill must bring them to.
 
@@ -361,38 +371,38 @@ minimum, which the chip's fill must bring them to.
      - Maximum
      - Minimum, for the chip's fill
    * - Activ
-     - 34.20%
-     - 35.31%
+     - 34.24%
+     - 35.39%
      - 55% (AFil.g1)
      - 35% (AFil.g)
    * - GatPoly
-     - 22.75%
-     - 26.68%
+     - 22.69%
+     - 26.81%
      - none
      - 15% (GFil.g)
    * - Metal1
-     - 26.81%
-     - 27.65%
+     - 26.92%
+     - 27.89%
      - 60% (M1.k)
      - 35% (M1.j)
    * - Metal2
      - 18.53%
-     - 18.46%
+     - 18.32%
      - 60% (M2.k)
      - 35% (M2.j)
    * - Metal3
-     - 22.31%
-     - 22.46%
+     - 22.21%
+     - 21.91%
      - 60% (M3.k)
      - 35% (M3.j)
    * - Metal4
-     - 18.37%
-     - 18.18%
+     - 18.24%
+     - 17.72%
      - 60% (M4.k)
      - 35% (M4.j)
    * - Metal5
-     - 20.11%
-     - 20.76%
+     - 20.07%
+     - 20.44%
      - 60% (M5.k)
      - 35% (M5.j)
    * - TopMetal1
@@ -421,7 +431,7 @@ These figures are estimates:
 These were not checked:
 
 * The chip's TopVia2 and TopMetal2, and any dynamic drop.
-* 49,233 segments of the solve that lie inside the cells' own supply pins,
+* 49,606 segments of the solve that lie inside the cells' own supply pins,
   which the physical plan explains.
 * Scan capture and fault coverage, since the project's check only shifts.
 * The timing model's scan shift and BIST modes, which it does not describe.
