@@ -9,7 +9,7 @@ project's own checks on the final layout, each followed by its planted bad
 inputs.
 It took 104.5 minutes.
 ``signoff run signoff/donousa_me.toml --release`` then ran on the same
-build, from the commit that holds this record.
+build, from the commit that holds this run's figures.
 
 What changed since 1.0
 ----------------------
@@ -170,6 +170,30 @@ gave ``PASS  slack`` and ``OPEN  electrical``.
    * - DRC, LVS, antennas, routing
      - pass
      - pass
+
+Release run of the sign-off
+---------------------------
+
+``signoff run signoff/donousa_me.toml --release`` ran on the same build
+from a59d0de, the commit that holds ``runs/signoff.csv`` of this run and
+the rewritten ``signoff/pending``, in 614 s.
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed, 242 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst u_preset_delay.u_ram_low.u_macro/A_DIN[26] 0.6016 ns
+                (at most 0.5952), u_preset_delay.u_ram_high.u_macro/A_DIN[26] 0.6016 ns (at most 0.5952)
+   PASS  slack        60 of 60 items passed
+   PASS  drc          3 of 3 items passed, 606 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL donousa_me (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt,
+        levels, faults
+
+A release allows no open item, so the pending slew row fails
+``electrical`` there.
+Every other check passed, ``record`` among them, which compared the build
+with the figures that its own whole run had recorded.
 
 Own checks
 ----------
