@@ -189,6 +189,19 @@ west.
 The route stage therefore repairs slew, capacitance and setup again on the
 global routes, with a setup margin of 0.25 ns.
 
+The ECO round repairs the routed layout with the route stage's extraction
+and routes again only the nets that it changed.
+It keeps each clock trunk wire as routed and holds it fixed, since the
+detailed router reads a routed wire back at the default width and would
+otherwise rip up every trunk net.
+A trunk net beside a new or resized cell, one that breaks an antenna rule,
+and the held net nearest a marker that the router leaves are routed afresh
+with their rule.
+After routing, the round counts slew, capacitance and fanout on its own
+extraction at the sign-off limits, repairs what it finds with no margin,
+routes the changed nets again and counts once more on the final
+extraction.
+
 Scan
 ----
 
