@@ -215,3 +215,12 @@ The record of each run that decided something is named in the last column.
      - 0
      - 729,044
      - Release 1.1 run
+   * - Release run of d9ae064, held-trunk ECO round on the routed database of 2196dfc
+     - whole sign-off, recorded
+     - +0.151
+     - 0.000
+     - 0.066
+     - 0
+     - 0
+     - 729,070
+     - ECO round with a held clock trunk
