@@ -222,5 +222,14 @@ The record of each run that decided something is named in the last column.
      - 0.066
      - 0
      - 0
-     - 729,070
+     - 729,075
      - ECO round with a held clock trunk
+   * - Release run, clean build of 7e8eecb (release 1.2's flow inputs)
+     - whole sign-off, recorded
+     - +0.151
+     - 0.000
+     - 0.066
+     - 0
+     - 0
+     - 729,075
+     - Release 1.2 run from an empty build folder
