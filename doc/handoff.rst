@@ -177,8 +177,11 @@ the physical plan specifies.
 Figures of the current views
 ----------------------------
 
-The figures below were read from ``build/views`` as built from commit
-2196dfc by the release run's ``make -C flow``.
+The figures below were read from ``build/views`` as the release run of
+release 1.2 built them.
+That run is ``make signoff`` from an empty build folder in a clean clone of
+commit 7e8eecb, whose flow inputs are those of d9ae064, which is release
+1.2.
 
 .. list-table::
    :header-rows: 1
@@ -195,26 +198,29 @@ The figures below were read from ``build/views`` as built from commit
    * - signal pins
      - Metal3 on the west and east edges, Metal2 on the south edge
      - ``donousa_me.lef``
-   * - ``clk`` tree latency, min and max
-     - 1.047 and 2.453 ns slow, 0.715 and 1.626 ns typical, 0.513 and
-       1.164 ns fast
+   * - ``clk`` tree latency, min and max, rising edge
+     - 1.040 and 2.438 ns slow, 0.709 and 1.615 ns typical, 0.508 and
+       1.162 ns fast
      - ``donousa_me_*.lib``
-   * - ``reg_clk`` tree latency, min and max
-     - 0.439 and 0.468 ns slow, 0.288 and 0.312 ns typical, 0.198 and
-       0.219 ns fast
+   * - ``reg_clk`` tree latency, min and max, rising edge
+     - 0.439 and 0.467 ns slow, 0.288 and 0.311 ns typical, 0.198 and
+       0.218 ns fast
      - ``donousa_me_*.lib``
    * - setup and hold of the 276 source inputs at the slow corner
-     - setup -1.166 to -0.272 ns, hold 0.793 to 1.470 ns
+     - setup -1.164 to -0.271 ns, hold 0.792 to 1.470 ns
      - ``donousa_me_slow.lib``
 
-The release run's sign-off met setup and hold on that layout, with a worst
-setup slack of 0.149 ns and a worst hold slack of 0.056 ns.
-It found two SRAM data pins of the preset pair over the slew limit, 0.602 ns
-against 0.595 ns, and its slack check failed on an entry of
-``signoff/pending`` for a setup miss that no longer occurs.
-These views therefore come from a layout that is not signed off.
-The views check passed its 27 checks on them, and the fault script's eight
-planted faults failed it in each of the 10 ways that the script expects.
+The whole sign-off of the release 1.2 run ended with ``SIGNOFF PASS`` on
+that layout, with 29 checks passed.
+It met setup with a worst slack of 0.151 ns at the slow corner and hold with
+a worst slack of 0.066 ns at the fast corner.
+No pin was over the slew, capacitance or fanout limits in any mode or
+corner, and the worst slew was 0.578 ns against 0.595 ns at the slow
+corner, at ``A_DIN[7]`` of the lower SRAM of keyer 4's pair.
+These views therefore come from a signed-off layout.
+In the same run the views check passed its 27 checks on them, and the fault
+script's eight planted faults failed it in each of the 10 ways that the
+script expects.
 
 Rebuilding and checking
 -----------------------
@@ -245,11 +251,11 @@ The check rejects a ``source``, ``proc``, ``load``, ``package`` or
 the file in a fresh OpenSTA session with the kit's typical Liberty and the
 block's netlist, where any warning or error, new command or clock other than
 ``clk`` and ``reg_clk`` fails it.
-The fault script plants a fast model written with the slow delays, an
-abstract without one pin, a constraints file with a wrong period, a cut
-model, a constraints file that sources the sign-off command's helper, one
-that calls that helper without sourcing it and one with a false path to a
-pin that does not exist.
+The fault script plants the slow model under the fast model's name, a fast
+model written with the slow delays, an abstract without one pin, a
+constraints file with a wrong period, a cut model, a constraints file that
+sources the sign-off command's helper, one that calls that helper without
+sourcing it and one with a false path to a pin that does not exist.
 It passes only if the check fails each of them for that reason and passes
 the clean views.
 

@@ -9,16 +9,21 @@ This document gives what the chip's floorplan, supply, clocks, timing and
 test must provide for the block.
 
 Figures name the run that made them.
-They come from the release run, a clean build of 2196dfc with its whole
-sign-off run at the peak workload, as ``make reports`` writes them to
-``build/reports``, and from the views that the run built.
-The block is not signed off, as the README's open items state.
+They come from the release run of release 1.2, which built commit 7e8eecb
+from an empty build folder in a clean clone and ran its whole sign-off at
+the peak workload.
+7e8eecb has the flow inputs of d9ae064, which is release 1.2, so every
+stage of that run has the input hashes of d9ae064.
+The figures are those that ``make reports`` writes to ``build/reports`` and
+those of the views that the run built.
+The whole sign-off run ended with ``SIGNOFF PASS``, 29 checks passed.
 
 Placement
 ---------
 
-The abstract is the macro ``donousa_me`` of class ``BLOCK``, 2,308.8 um
-wide and 1,406.16 um high, with its origin at the lower left corner.
+The abstract of the release 1.2 run is the macro ``donousa_me`` of class
+``BLOCK``, 2,308.8 um wide and 1,406.16 um high, with its origin at the
+lower left corner.
 It states no symmetry and is placed in R0, which puts the pins on the sides
 below and the supply taps where the supply section gives them.
 
@@ -76,8 +81,8 @@ that crosses the other rail's square must carry no TopVia2 there.
 
 The current of each tap is the sum of the currents in the solve's
 segments that leave its square.
-Each rail's five taps add up to the workload's power over the 1.2 V
-supply (98.39 mA), against an even share of 19.68 mA a tap.
+In the release 1.2 run each rail's five taps add up to the workload's power
+over the 1.2 V supply (98.39 mA), against an even share of 19.68 mA a tap.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +132,8 @@ needs at least five TopVia2 cuts.
 
 The specification allows 2% of static drop on each rail at 1.25 times the
 workload's power, which is 1.6% at that power.
-With ideal sources at the squares, the block's own drop takes part of it:
+With ideal sources at the squares, the block's own drop in the release 1.2
+run takes part of it:
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +145,8 @@ With ideal sources at the squares, the block's own drop takes part of it:
      - Worst pin
    * - ``VDD``
      - 6.32 mV, 0.527%
-     - 7.90 mV, 0.659%
-     - 1.341%, 16.1 mV
+     - 7.90 mV, 0.658%
+     - 1.342%, 16.1 mV
      - a source capture register on the west edge, Metal1 at (14.45,
        687.47) um
    * - ``VSS``
@@ -153,9 +159,9 @@ With ideal sources at the squares, the block's own drop takes part of it:
 The chip's own drop from its supply to the squares adds to the block's drop
 at every cell, so the chip's grid must hold its drop at the ten squares
 within the remainder.
-The electromigration check of the block judged every supply wire and via
-of the block at 1.25 times the workload's current, with 54.2% of the DC
-limit on a Metal1 rail as its highest share against the bar of 60%.
+The electromigration check of the release 1.2 run judged every supply wire
+and via of the block at 1.25 times the workload's current, with 54.3% of the
+DC limit on a Metal1 rail as its highest share against the bar of 60%.
 The chip's TopVia2 and TopMetal2 are not part of that check.
 
 Clocks and resets
@@ -165,8 +171,8 @@ Clocks and resets
 Every crossing between them passes a two-flop synchronizer or is qualified
 by one, so the chip need not relate their phases.
 
-In the final netlist of 2196dfc the ``clk`` tree serves 5,201 registers
-and the 48 clock pins of the SRAMs.
+In the final netlist of the release 1.2 run the ``clk`` tree serves 5,201
+registers and the 48 clock pins of the SRAMs.
 It runs from the port through a trunk routed at double width to leaf
 buffers of at most eight sinks, with a clock gate for each keyer's delay
 line and keyer, one for the divide-out and one for the BIST engine.
@@ -178,11 +184,16 @@ of its own delay line, as the delay line section of the specification
 describes, so no path from the settings ends at an SRAM pin.
 The change leaves the ports, the constraints and the form of the views as
 they were, and shows only in the figures of this document.
+Release 1.2 changes only the ECO round, which keeps the clock trunk and
+repairs slew, capacitance and fanout on its own extraction.
+It leaves the ports and the form of the views as release 1.1 had them, and
+the handed constraints differ only in the reference pin of ``clk``.
 
 The ``reg_clk`` tree serves the 62 registers of the register port.
 The timing model gives each clock port its tree's latency as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from the views
-of the release run, built from 2196dfc:
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+The table gives them for a rising clock edge, from the views of the release
+1.2 run:
 
 .. list-table::
    :header-rows: 1
@@ -193,14 +204,14 @@ of the release run, built from 2196dfc:
      - Fast, min and max (ns)
      - Port capacitance, slow (pF)
    * - ``clk``
-     - 1.047, 2.453
-     - 0.715, 1.626
-     - 0.513, 1.164
+     - 1.040, 2.438
+     - 0.709, 1.615
+     - 0.508, 1.162
      - 0.254
    * - ``reg_clk``
-     - 0.439, 0.468
-     - 0.288, 0.312
-     - 0.198, 0.219
+     - 0.439, 0.467
+     - 0.288, 0.311
+     - 0.198, 0.218
      - 0.123
 
 The chip's clock tree must take each port as a sink with this latency and
@@ -246,9 +257,10 @@ Port timing
 -----------
 
 The budgets are those of the interface document.
-In the handed constraints each port's delay is set against a register
-clock pin near the mean clock arrival of the layout (``-reference_pin``),
-``u_compositor.g_keyer[2].u_blend.composite_key_out[0]$_DFF_PN0_/CLK``
+In the handed constraints of the release 1.2 run each port's delay is set
+against a register clock pin near the mean clock arrival of the layout
+(``-reference_pin``),
+``g_keyer[2].u_delay_line.u_bist_engine.macro_write_address[4]$_DFF_PN0_/CLK``
 for ``clk`` and ``u_register_port.reg_rdata[6]$_DFFE_PN0P_/CLK`` for
 ``reg_clk``.
 Minimum delays are 0 ns, so hold is met against a pin that changes at the
@@ -326,9 +338,9 @@ synchronizer's first stage.
 ``test_mode`` opens every clock gate and takes the resets from the pins.
 A load takes 743 shift cycles, 29.7 us.
 ``make scan-shift`` shifted a pattern through every chain of the final
-netlist of 2196dfc in the release run and measured these lengths, and that
-run's sign-off timed the ``shift`` mode with a setup slack of 0.995 ns at
-the slow corner and a hold slack of 0.056 ns at the fast corner.
+netlist in the release 1.2 run and measured these lengths, and that run's
+sign-off timed the ``shift`` mode with a setup slack of 0.993 ns at the
+slow corner and a hold slack of 0.066 ns at the fast corner.
 
 The memory BIST runs March C- on all twelve SRAMs at 140 MHz, with
 ``scan_en`` and ``test_mode`` low and both resets released.
@@ -345,8 +357,8 @@ The memory BIST runs March C- on all twelve SRAMs at 140 MHz, with
 A fall of the enable before done stops the run, and done stays low.
 During a run the output is black and invalid, and register accesses are
 served.
-``make bist-netlist`` ran the BIST on the final netlist of 2196dfc with
-every keyer off, as after reset.
+``make bist-netlist`` ran the BIST on the final netlist of the release 1.2
+run with every keyer off, as after reset.
 It finished at edge a + 1551 with fail low on the kit's SRAM model, and
 raised fail with a stuck bit in a keyer's pair and in the program pair.
 
@@ -358,7 +370,7 @@ a whole and density is checked after that fill.
 ``make density`` measures the block's own density per layer on the final
 GDS, over the die and in the kit's windows of 800 um stepped by 400 um, and
 writes it to ``build/reports/density.txt``.
-The table gives the final GDS of 2196dfc, as the release run built it.
+The table gives the final GDS of the release 1.2 run.
 No layer reaches its maximum in any window, and most lie under the kit's
 minimum, which the chip's fill must bring them to.
 
@@ -371,7 +383,7 @@ minimum, which the chip's fill must bring them to.
      - Maximum
      - Minimum, for the chip's fill
    * - Activ
-     - 34.24%
+     - 34.25%
      - 35.39%
      - 55% (AFil.g1)
      - 35% (AFil.g)
@@ -386,18 +398,18 @@ minimum, which the chip's fill must bring them to.
      - 60% (M1.k)
      - 35% (M1.j)
    * - Metal2
-     - 18.53%
-     - 18.32%
+     - 18.52%
+     - 18.29%
      - 60% (M2.k)
      - 35% (M2.j)
    * - Metal3
      - 22.21%
-     - 21.91%
+     - 21.92%
      - 60% (M3.k)
      - 35% (M3.j)
    * - Metal4
-     - 18.24%
-     - 17.72%
+     - 18.25%
+     - 17.76%
      - 60% (M4.k)
      - 35% (M4.j)
    * - Metal5
@@ -431,8 +443,8 @@ These figures are estimates:
 These were not checked:
 
 * The chip's TopVia2 and TopMetal2, and any dynamic drop.
-* 49,606 segments of the solve that lie inside the cells' own supply pins,
-  which the physical plan explains.
+* 49,606 segments of the release 1.2 run's solve that lie inside the
+  cells' own supply pins, which the physical plan explains.
 * Scan capture and fault coverage, since the project's check only shifts.
 * The timing model's scan shift and BIST modes, which it does not describe.
   They are timed at the chip on the netlist, its parasitics and the
