@@ -13,7 +13,7 @@ NUM_KEYERS := $(shell printf 'print:\n\t@echo $$(NUM_KEYERS)\n' | env -u MAKEFLA
 endif
 export NUM_KEYERS
 
-.PHONY: correlation ci bench delay-line-proof place early check-floorplan check-faults signoff signoff-run own-checks scan-shift reset-xcheck bist-netlist \
+.PHONY: correlation ci bench delay-line-proof clock-gate-proof place early check-floorplan check-faults signoff signoff-run own-checks scan-shift reset-xcheck bist-netlist \
     check-own-faults electromigration check-electromigration-faults clock-trunk check-trunk-faults \
     check-views check-views-faults
 
@@ -30,6 +30,10 @@ bench:
 # the registered read port of the delay line against its former combinational form
 delay-line-proof:
 	tests/delay_line_proof/run.sh
+
+# each register group behind a clock gate against the ungated RTL of release 1.2
+clock-gate-proof:
+	tests/clock_gate_proof/run.sh
 
 place:
 	$(MAKE) -C flow place
@@ -127,6 +131,7 @@ reports:
 	@mkdir -p $(REPORTS)
 	python3 scripts/reports/power.py $(REPORTS_RUN) $(REPORTS)/power.txt
 	python3 scripts/reports/ir_drop.py $(REPORTS_RUN) $(REPORTS)/ir_drop.txt
+	python3 scripts/reports/power_groups.py $(REPORTS_RUN) $(REPORTS)/power_groups.txt
 	INPUT=build/final/final.odb CURRENTS=$(REPORTS_RUN)/ir REPORT=$(REPORTS)/electromigration.txt \
 	    openroad -python -no_splash -exit -threads 1 scripts/electromigration/check_em.py
 
@@ -143,7 +148,7 @@ correlation:
 # continuous integration
 # Every step runs to its end and records its result, so that one failure hides no other. The bench and its
 # mutants run beside the flow, and the checks of the placed design follow placement.
-CI_STEPS := bench delay-line-proof place early check-floorplan check-faults scan-shift reset-xcheck bist-netlist check-own-faults
+CI_STEPS := bench delay-line-proof clock-gate-proof place early check-floorplan check-faults scan-shift reset-xcheck bist-netlist check-own-faults
 AFTER_PLACE := early check-floorplan check-faults scan-shift reset-xcheck bist-netlist check-own-faults
 
 ci:

@@ -16,6 +16,15 @@ change, and worked each case edge by edge.
 ``make delay-line-proof`` is the formal comparison of the delay line with
 its former combinational read port described in the specification's
 verification section.
+Rows DR-26 to DR-32 come from a review of the clock gates of release 1.3,
+which put register groups that hold in most cycles behind gates of their
+own.
+That review read the specification, the interface document and the
+change, worked each case edge by edge, and ran the gated RTL beside the RTL
+of release 1.2 on the same pins over 20 million random cycles with no
+difference at any output.
+``make clock-gate-proof`` is the formal comparison of each gated group
+with release 1.2 described in the specification's verification section.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +231,110 @@ verification section.
        endpoint, and the register port's crossing covers the new
        endpoints.
      - Sign-off ``slack`` and ``crossings`` of the release 1.1 run
+   * - DR-26
+     - none
+     - A register write acknowledged in the cycle of a commit swap, and
+       writes one cycle before and one cycle after it. In the swap cycle
+       the write gate and the swap gate are both open. The active bank
+       takes the shadow as it stood before the write, and the written
+       value waits for the next swap. The earlier write reaches the active
+       bank at that swap, and the later one waits.
+     - No failure. Each bank register keeps its load condition behind its
+       gate, so the outcome is the one that the interface document gives
+       for a shadow write in the cycle of a commit swap.
+     - ``+test=settings`` (writes swept across the swap of a pending
+       commit), ``make clock-gate-proof``
+   * - DR-27
+     - none
+     - An update-now in mid-line. The port gives one access a cycle, so
+       the write of that cycle is the update-now itself, and its edge is
+       both a write and a swap edge. The delay copy of every delay line
+       whose clock runs loads its shadow delay at that edge. A keyer line
+       whose gate is closed misses the swap and loads its copy at the
+       restart of its first gated edge. An update-now that meets a commit
+       swap swaps once.
+     - No failure. At edge o - 2 the copy and the flag hold the delay
+       sampled there, as the specification's delay line section requires.
+     - ``+test=delays`` (update-nows in mid-line), ``make
+       clock-gate-proof`` (delay line on the free-running and on a gated
+       clock)
+   * - DR-28
+     - none
+     - BIST entry and exit with every keyer off. After a rise at edge a the
+       hold rises at a + 2, and at a + 3 every engine gate is open, every
+       keyer gate gives its first edge, and each keyer line restarts with
+       its delay copy and fill count reloaded. After a fall the hold is
+       withdrawn at edge h, every line restarts at h + 1, and the engines'
+       port enables return at h + 1. An engine gate closes after h + 1, or
+       one edge later where a fail flag must clear. A keyer line whose gate
+       closes at h + 1 keeps a set fail flag until its next run, as in
+       release 1.2, and the sequencer reads it only within a run.
+     - No failure. The broadcast changes only at edges after which the
+       hold is high, so no engine register changes behind a closed engine
+       gate.
+     - ``+test=bist`` (every keyer off, stopped and complete runs, a core
+       reset abort), ``make clock-gate-proof``
+   * - DR-29
+     - none
+     - A core reset alone in mid-traffic, with a register write in flight.
+       In reset every new gate on ``clk`` is open and every register
+       behind it is at its reset value, while the keyer gates stay closed
+       as in release 1.2. At the first edge out of reset only the fill and
+       engine gates of the program and preset lines are open, so their
+       fill counts are 1 and their port enables 1 after it. The transfer
+       gate on ``reg_clk`` stays closed, the held write is kept, and the
+       write is performed once after the core's request synchronizer sees
+       the request.
+     - No failure. The registers take their reset values at the clock
+       edges of the reset, and the first edges after it load what release
+       1.2 loads.
+     - ``+test=core_reset`` (reset in mid-traffic with a write in flight,
+       a request in the first cycle after the reset)
+   * - DR-30
+     - none
+     - Scan with ``test_mode`` high, ``scan_en`` high and low. SCE holds
+       every gate open, since the latch of sg13g2_slgcp_1 takes GATE or
+       SCE while the clock is low, and a static ``test_mode`` gives no
+       pulse. Every gated register keeps its load condition, so a capture
+       edge loads what release 1.2 loads, and the 21 transfer registers on
+       ``reg_clk`` shift on chain 7.
+     - No failure.
+     - Scan shift simulation on the placed netlist of this RTL (chain 7
+       of 62 registers and chains 0 to 6 of 745 and 746, each measured
+       equal to the netlist). Capture in test mode is not simulated.
+   * - DR-31
+     - serious
+     - The clock tree stage feeds each pair's macro clock pins from the
+       tree above the register closest to the pins, through a copy of the
+       last clock gate passed on the way up. That register can now sit
+       behind the delay line's own engine gate, since placement moves the
+       engine's registers beside the BIST pins. In a clock tree stage run
+       on the placement of this RTL, the preset pair hangs on a copy of
+       ``u_preset_delay.u_engine_gate``, whose enable is low in functional
+       operation. Its macros get no clock edge outside reset and BIST, so
+       with ``PRESET_SOURCE`` 1, ``PRESET_DELAY`` 10 and ``MIX`` 1023 set
+       by update-now the output holds a constant word instead of bus 1's
+       pixels. The BIST netlist check and the four-state reset simulation
+       pass on that netlist.
+     - The clock tree stage takes a gate into its copy only when the gate
+       is not one of the delay line's own, so the macros hang on the clock
+       of their delay line. On the same placement the preset pair then
+       hangs on the ungated tree with a lead of 1.049 ns, and the stage's
+       setup and hold slacks are unchanged.
+     - Clock tree stage rerun with the fix on the same placement, its
+       netlist equal to the RTL at every output over 200,000 random cycles
+       with resets and BIST runs. Sign-off ``gatesim`` and ``rtl`` on the
+       final netlist, not yet run.
+   * - DR-32
+     - minor
+     - The enable logic of the new gates drives nothing but the gates,
+       and ``test_mode`` holds every gate open in scan. A stuck-at-0 at
+       the enable of ``u_compositor.u_timing_gate`` therefore passes every
+       scan pattern, while in functional operation the timing code stops
+       and ``out_valid`` stays low. The comparators of the timing, stage
+       and scale gates and the enables of the delay line gates add such
+       faults.
+     - No change to the RTL. Driving the test enable from ``scan_en``
+       instead would change the plan for every gate. The ATPG run that
+       DR-24 lacks must list these faults as untestable.
+     - Not run. The project has no ATPG run.

@@ -225,9 +225,13 @@ selection.
 The write address, write data and write register are registers of the
 write side.
 The read address, a copy of the delay and a flag for d greater than 0 are
-registers loaded at every edge of the delay line's clock from the delay
-that the active bank holds after that edge, which is the shadow delay at
-a swap edge and the active delay otherwise.
+registers that hold, after every edge of the delay line's clock, values
+formed from the delay that the active bank holds after that edge, which is
+the shadow delay at a swap edge and the active delay otherwise.
+The read address is loaded at every edge.
+The copy and the flag are loaded only at a swap edge and at a restart,
+because the delay changes only at a swap, and swaps hidden by a closed
+gate are followed by a restart at the gate's first edge.
 At edge o - 2 they therefore hold the delay sampled there, as the rule
 above requires, and no macro input depends on a settings register.
 Behind a closed clock gate these registers keep the delay of the last
@@ -358,15 +362,106 @@ one.
 Clock gates
 ~~~~~~~~~~~
 
+Every clock gate is an instance of the wrapper ``me_clock_gate``, the
+kit's sg13g2_slgcp_1, whose latch takes the enable while the clock is low.
+The test enable of every gate is ``test_mode``, so in ``test_mode`` every
+gate is open.
+
 Keyer i's delay line and keyer are behind one clock gate.
 It is open while the keyer is on in the active bank, while a pixel that
 was processed with the keyer on is still on its way to blend i, and while
 the memory BIST holds the macros.
 The divider of the divide-out is behind a gate that is open while the
 divide-out is on or a pixel processed with it on is still in the divider.
-The BIST engine's gate is open while the synchronized
+The BIST sequencer's gate is open while the synchronized
 ``test_mbist_enable`` is high and until the macros are released.
-In ``test_mode`` every gate is open.
+
+The other gates serve registers that hold their value in most cycles of
+the peak workload.
+Each is open in every cycle that ends with an edge at which a register
+behind it can take a new value, and in reset.
+A register behind one of these gates keeps the load condition that it has
+without the gate, so with the gate open in ``test_mode`` it behaves as in
+release 1.2.
+Their registers take their reset values at the clock edges of the reset,
+as ungated registers do, so no simulation depends on a falling edge of
+the asynchronous reset.
+The gates of a delay line are on the delay line's own clock, so in a
+keyer's line they are behind the keyer's gate, and the line's BIST engine
+runs whenever that gate is open for the BIST.
+
+The table lists every gate, with the flops behind it after synthesis for
+N = 4.
+The delay line gates are in ``u_program_delay``, ``u_preset_delay`` and
+each ``g_keyer[i].u_delay_line``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open while
+     - Registers
+     - Flops
+   * - ``g_keyer[i].u_gate``
+     - keyer i is on, a pixel keyed with it on is on its way to blend i,
+       or the BIST holds the macros
+     - keyer i's delay line and keyer, but for those behind the delay
+       line's own gates
+     - 416 + 106 (i - 1)
+   * - ``u_compositor.u_divide_out.u_clock_gate``
+     - the divide-out is on, or a pixel with it on is in the divider
+     - divider
+     - 316
+   * - ``u_bist_gate``
+     - the synchronized ``test_mbist_enable`` is high, or the sequencer is
+       not idle
+     - BIST sequencer
+     - 35
+   * - ``u_settings.u_write_gate``
+     - a register write
+     - shadow bank, reference bus
+     - 205
+   * - ``u_settings.u_swap_gate``
+     - a swap, by commit or update-now
+     - active bank
+     - 201
+   * - ``u_settings.u_read_gate``
+     - a register read
+     - read data
+     - 13
+   * - ``u_fill_gate`` of a delay line
+     - a restart, or a fill count below 512
+     - fill count
+     - 10
+   * - ``u_delay_gate`` of a delay line
+     - a swap or a restart
+     - copy of the delay, flag for d greater than 0
+     - 10
+   * - ``u_engine_gate`` of a delay line
+     - the BIST hold, a low port enable of the engine, or its fail flag
+     - BIST engine
+     - 28
+   * - ``u_compositor.u_timing_gate``
+     - a stage of the program timing code differs from the code that it
+       takes next
+     - timing code
+     - 34
+   * - ``u_compositor.u_stage_gate``
+     - a stage of a keyer's on bit or of the divide-out bit differs from
+       the active bank
+     - on bits and divide-out bits on their way
+     - 44
+   * - ``u_compositor.u_mix.u_scale_gate``
+     - the mix scale differs from the scale of the active mix
+     - mix scale
+     - 11
+   * - ``u_register_port.u_transfer_gate``, on ``reg_clk``
+     - the port accepts a request
+     - held direction, address and write data
+     - 21
+
+The 25 gates after the first three hold 817 flops, 419 in the settings,
+48 in each delay line, 89 in the compositor and 21 in the register port.
 
 Resets
 ------
@@ -443,7 +538,8 @@ Each word is read on port B one cycle before port A writes it, so no
 cycle reads and writes one address.
 One sequencer is shared and broadcasts the address and operation.
 Each pair has a local engine, behind its keyer's clock gate where it has
-one, that drives the BIST pins and compares the read data.
+one and behind a gate of its own, that drives the BIST pins and compares
+the read data.
 The BIST enables of a macro switch only with both ports idle for a cycle
 before and after.
 
@@ -584,5 +680,26 @@ address in one cycle.
 The macros are stand-ins that return a free word for each read, and the
 settings are free but for the rule that the active delay takes the shadow
 delay at a swap.
+The delay line's own clock gates are taken as clock enables of their
+registers, as in the clock gate proof below.
 The proof must fail on two planted changes, the swap term taken out of the
 registered read pointer and a write port left enabled in the hold.
+
+``make clock-gate-proof`` proves by k-induction that every register behind
+the gates that follow the first three in the Clock gates table takes the
+value at every edge that the RTL of release 1.2 gives it.
+Each gate is taken as a clock enable of the registers behind it, and
+``test_mode`` is low.
+Each module that holds such gates is compared with its form in release
+1.2: the settings, a delay line on the free-running and on a gated clock as
+in the delay line proof, the compositor with the mix, and the register
+port.
+The proof stops unless every other module that these use is as in release
+1.2.
+The settings, the delay line and the register port are compared in every
+register, macro pin and output, and the compositor in its gated registers
+and the keyers' gate enables, with its settings free at every edge.
+The delay line's settings follow the swap rule of the delay line proof.
+The proof must fail on two planted changes, each a gate that misses load
+cycles: the active bank's gate without the update-now swap, and the delay
+copies' gate without the restart, which only the gated clock shows.

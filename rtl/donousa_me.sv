@@ -127,6 +127,7 @@ module donousa_me #(
     me_delay_line u_program_delay (
         .clk         (clk),
         .reset_n     (core_reset_n),
+        .test_mode   (test_mode),
         .restart     (bist_restart),
         .word_in     (path_word[31:0]),
         .delay       (program_delay),
@@ -145,6 +146,7 @@ module donousa_me #(
     me_delay_line u_preset_delay (
         .clk         (clk),
         .reset_n     (core_reset_n),
+        .test_mode   (test_mode),
         .restart     (bist_restart),
         .word_in     (path_word[63:32]),
         .delay       (preset_delay),
@@ -192,6 +194,7 @@ module donousa_me #(
         me_delay_line u_delay_line (
             .clk         (keyer_clk[i]),
             .reset_n     (core_reset_n),
+            .test_mode   (test_mode),
             .restart     (restart),
             .word_in     (path_word[32*PATH +: 32]),
             .delay       (keyer_delay[9*i +: 9]),
@@ -264,6 +267,7 @@ module donousa_me #(
     me_register_port u_register_port (
         .clk        (reg_clk),
         .reset_n    (port_reset_n),
+        .test_mode  (test_mode),
         .reg_req    (reg_req),
         .reg_write  (reg_write),
         .reg_addr   (reg_addr),
@@ -283,6 +287,7 @@ module donousa_me #(
     ) u_settings (
         .clk           (clk),
         .reset_n       (core_reset_n),
+        .test_mode     (test_mode),
         .bus_code      (bus_code),
         .request       (settings_request),
         .write         (settings_write),

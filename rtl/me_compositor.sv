@@ -35,12 +35,27 @@ module me_compositor #(
 
     // program timing code, carried to the output
     logic [OUTPUT_STAGE-1:1][1:0] timing_code;
+    logic [OUTPUT_STAGE-1:1][1:0] timing_next;
+    logic                         timing_enable;
+    logic                         timing_clk;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    // The code changes only at line boundaries and in blanking, so its stages
+    // are clocked only while a change moves through them, and in reset.
+    assign timing_next = {timing_code[OUTPUT_STAGE-2:1], path_word[1:0]};
+    assign timing_enable = (timing_code != timing_next) || !reset_n;
+
+    me_clock_gate u_timing_gate (
+        .clk        (clk),
+        .enable     (timing_enable),
+        .test_enable(test_mode),
+        .gated_clk  (timing_clk)
+    );
+
+    always_ff @(posedge timing_clk or negedge reset_n) begin
         if (!reset_n) begin
             timing_code <= '0;
         end else begin
-            timing_code <= {timing_code[OUTPUT_STAGE-2:1], path_word[1:0]};
+            timing_code <= timing_next;
         end
     end
 
@@ -87,6 +102,7 @@ module me_compositor #(
     me_mix u_mix (
         .clk         (clk),
         .reset_n     (reset_n),
+        .test_mode   (test_mode),
         .program_y   (program_y),
         .program_c   (program_c),
         .preset_y    (preset_y),
@@ -109,10 +125,30 @@ module me_compositor #(
     assign chain_key[0] = 10'd0;
     assign below_black = {{(NUM_KEYERS - 1){1'b0}}, divide_out};
 
+    // Settings carried with the pixels change only after a swap, so their
+    // stages are clocked only while a new value moves through them, and in
+    // reset. Each carried setting holds while all its stages equal the
+    // active bank.
+    logic [NUM_KEYERS-1:0] on_stage_moving;
+    logic                  divide_stage_moving;
+    logic                  stage_enable;
+    logic                  stage_clk;
+
+    assign stage_enable = (|on_stage_moving) || divide_stage_moving || !reset_n;
+
+    me_clock_gate u_stage_gate (
+        .clk        (clk),
+        .enable     (stage_enable),
+        .test_enable(test_mode),
+        .gated_clk  (stage_clk)
+    );
+
     // divide-out bit of each pixel, on its way to the divide-out
     logic [DIVIDE_STAGE-1:6] divide_stage;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    assign divide_stage_moving = divide_stage != {(DIVIDE_STAGE - 6){divide_out}};
+
+    always_ff @(posedge stage_clk or negedge reset_n) begin
         if (!reset_n) begin
             divide_stage <= '0;
         end else begin
@@ -129,7 +165,9 @@ module me_compositor #(
         // keyed with it on has reached the register that the blend reads.
         logic [BLEND_STAGE:0] on_stage;
 
-        always_ff @(posedge clk or negedge reset_n) begin
+        assign on_stage_moving[i] = on_stage != {(BLEND_STAGE + 1){keyer_on[i]}};
+
+        always_ff @(posedge stage_clk or negedge reset_n) begin
             if (!reset_n) begin
                 on_stage <= '0;
             end else begin

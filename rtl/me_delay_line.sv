@@ -1,6 +1,7 @@
 module me_delay_line (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        test_mode,
 
     input  logic        restart,
     input  logic [31:0] word_in,
@@ -55,15 +56,38 @@ module me_delay_line (
     logic        read_enable_low;
     logic        read_enable_high;
 
-    // write register, pointer and fill count
+    logic        fill_enable;
+    logic        delay_enable;
+    logic        engine_enable;
+    logic        fill_clk;
+    logic        delay_clk;
+    logic        engine_clk;
+
+    // write register and pointer
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             write_word <= '0;
             write_pointer <= '0;
-            fill_count <= '0;
         end else begin
             write_word <= word_in;
             write_pointer <= next_write_pointer;
+        end
+    end
+
+    // fill count, clocked while it counts, at a restart and in reset
+    assign fill_enable = restart || !fill_count[9] || !reset_n;
+
+    me_clock_gate u_fill_gate (
+        .clk        (clk),
+        .enable     (fill_enable),
+        .test_enable(test_mode),
+        .gated_clk  (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            fill_count <= '0;
+        end else begin
             if (restart) begin
                 fill_count <= 10'd1;
             end else if (!fill_count[9]) begin
@@ -87,12 +111,30 @@ module me_delay_line (
     // and the first gated edge is a restart, whose read leaves as the blank word.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            line_delay <= '0;
             read_pointer <= '0;
+        end else begin
+            read_pointer <= next_read_pointer;
+        end
+    end
+
+    // The copies of the delay change only at a swap, and at a restart after
+    // swaps that a closed keyer gate hid, so only those edges clock them.
+    // Like every gate here, the gate is also open in reset.
+    assign delay_enable = swap || restart || !reset_n;
+
+    me_clock_gate u_delay_gate (
+        .clk        (clk),
+        .enable     (delay_enable),
+        .test_enable(test_mode),
+        .gated_clk  (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            line_delay <= '0;
             read_active <= 1'b0;
         end else begin
             line_delay <= next_delay;
-            read_pointer <= next_read_pointer;
             read_active <= next_delay != 9'd0;
         end
     end
@@ -195,8 +237,20 @@ module me_delay_line (
         end
     end
 
+    // The engine follows the sequencer's broadcast, which changes only while
+    // the BIST holds the macros. Its clock runs through the hold, until its
+    // port enable has returned, until its fail flag has cleared and in reset.
+    assign engine_enable = bist_hold || !port_enable || bist_fail || !reset_n;
+
+    me_clock_gate u_engine_gate (
+        .clk        (clk),
+        .enable     (engine_enable),
+        .test_enable(test_mode),
+        .gated_clk  (engine_clk)
+    );
+
     me_bist_engine u_bist_engine (
-        .clk                (clk),
+        .clk                (engine_clk),
         .reset_n            (reset_n),
         .bist_hold          (bist_hold),
         .bist_enable        (bist_enable),

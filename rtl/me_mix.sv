@@ -1,6 +1,7 @@
 module me_mix (
     input  logic               clk,
     input  logic               reset_n,
+    input  logic               test_mode,
 
     input  logic [9:0]         program_y,
     input  logic [9:0]         program_c,
@@ -35,20 +36,41 @@ module me_mix (
     // The mix is sampled as its scale e(m) = m + (m >> 9), so that the
     // multipliers start from registers.
     logic [10:0]        mix_scale;
+    logic [10:0]        next_mix_scale;
+    logic               scale_enable;
+    logic               scale_clk;
     logic signed [10:0] scale_difference_y;
     logic signed [10:0] scale_difference_c;
     logic signed [10:0] scale_base_y;
     logic signed [9:0]  scale_base_c;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    // The mix changes only at a swap, so its scale is clocked only when the
+    // scale of the active mix differs from the one held, and in reset.
+    assign next_mix_scale = {1'b0, mix} + {10'd0, mix[9]};
+    assign scale_enable = (mix_scale != next_mix_scale) || !reset_n;
+
+    me_clock_gate u_scale_gate (
+        .clk        (clk),
+        .enable     (scale_enable),
+        .test_enable(test_mode),
+        .gated_clk  (scale_clk)
+    );
+
+    always_ff @(posedge scale_clk or negedge reset_n) begin
         if (!reset_n) begin
             mix_scale <= '0;
+        end else begin
+            mix_scale <= next_mix_scale;
+        end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             scale_difference_y <= '0;
             scale_difference_c <= '0;
             scale_base_y <= '0;
             scale_base_c <= '0;
         end else begin
-            mix_scale <= {1'b0, mix} + {10'd0, mix[9]};
             scale_difference_y <= difference_y;
             scale_difference_c <= difference_c;
             scale_base_y <= base_y;

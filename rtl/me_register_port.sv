@@ -1,6 +1,7 @@
 module me_register_port (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        test_mode,
 
     input  logic        reg_req,
     input  logic        reg_write,
@@ -25,6 +26,7 @@ module me_register_port (
     logic        accept;
     logic        complete;
     logic        ack_held;
+    logic        transfer_clk;
 
     // pin registers
     always_ff @(posedge clk or negedge reset_n) begin
@@ -72,7 +74,14 @@ module me_register_port (
     // The held transfer has no reset, so a port reset cannot alter a write
     // that the core has already started. The core reads it only while the
     // request is high, which follows an accept.
-    always_ff @(posedge clk) begin
+    me_clock_gate u_transfer_gate (
+        .clk        (clk),
+        .enable     (accept),
+        .test_enable(test_mode),
+        .gated_clk  (transfer_clk)
+    );
+
+    always_ff @(posedge transfer_clk) begin
         if (accept) begin
             write <= write_pin;
             address <= address_pin;

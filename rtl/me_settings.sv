@@ -3,6 +3,7 @@ module me_settings #(
 ) (
     input  logic                       clk,
     input  logic                       reset_n,
+    input  logic                       test_mode,
 
     input  logic [23:0]                bus_code,
 
@@ -38,6 +39,7 @@ module me_settings #(
     logic        request_sync;
     logic        access;
     logic        write_access;
+    logic        read_access;
     logic        control_write;
     logic        update_now;
     logic        reference_frame_start;
@@ -57,6 +59,10 @@ module me_settings #(
     logic [NUM_KEYERS-1:0][9:0]   shadow_clip;
     logic [NUM_KEYERS-1:0][11:0]  shadow_gain;
 
+    logic                         write_clk;
+    logic                         read_clk;
+    logic                         swap_clk;
+
     me_synchronizer u_request_synchronizer (
         .clk     (clk),
         .reset_n (reset_n),
@@ -67,6 +73,7 @@ module me_settings #(
     // one access on each rising request
     assign access = request_sync && !acknowledge;
     assign write_access = access && write;
+    assign read_access = access && !write;
     assign control_write = write_access && (address == 8'h00);
     assign update_now = control_write && write_data[1];
 
@@ -96,7 +103,6 @@ module me_settings #(
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             commit <= 1'b0;
-            reference <= '0;
         end else begin
             if (update_now) begin
                 commit <= 1'b0;
@@ -105,14 +111,47 @@ module me_settings #(
             end else if (commit_swap) begin
                 commit <= 1'b0;
             end
-            if (write_access && (address == 8'h01)) begin
-                reference <= write_data[3:0];
-            end
+        end
+    end
+
+    // The banks, the reference and the read data are clocked only in the
+    // cycles in which they load. Each register keeps its load condition, so
+    // it behaves as before when test mode holds its gate open. Every gate is
+    // also open in reset, so that the registers take their reset values at
+    // the edges of the reset as before, even where a simulation starts with
+    // the reset low and gives it no falling edge.
+    me_clock_gate u_write_gate (
+        .clk        (clk),
+        .enable     (write_access || !reset_n),
+        .test_enable(test_mode),
+        .gated_clk  (write_clk)
+    );
+
+    me_clock_gate u_swap_gate (
+        .clk        (clk),
+        .enable     (swap || !reset_n),
+        .test_enable(test_mode),
+        .gated_clk  (swap_clk)
+    );
+
+    me_clock_gate u_read_gate (
+        .clk        (clk),
+        .enable     (read_access || !reset_n),
+        .test_enable(test_mode),
+        .gated_clk  (read_clk)
+    );
+
+    // reference bus
+    always_ff @(posedge write_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            reference <= '0;
+        end else if (write_access && (address == 8'h01)) begin
+            reference <= write_data[3:0];
         end
     end
 
     // shadow bank writes
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge write_clk or negedge reset_n) begin
         if (!reset_n) begin
             shadow_divide_out <= 1'b0;
             shadow_mix <= '0;
@@ -158,7 +197,7 @@ module me_settings #(
 
     // A swap takes the shadow as it stood before a write in the same cycle,
     // so that write waits for the next swap.
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge swap_clk or negedge reset_n) begin
         if (!reset_n) begin
             divide_out <= 1'b0;
             mix <= '0;
@@ -220,10 +259,10 @@ module me_settings #(
         end
     end
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge read_clk or negedge reset_n) begin
         if (!reset_n) begin
             read_data <= '0;
-        end else if (access && !write) begin
+        end else if (read_access) begin
             read_data <= read_value;
         end
     end

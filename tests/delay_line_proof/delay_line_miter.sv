@@ -96,6 +96,7 @@ module delay_line_miter #(
     me_delay_line u_line (
         .clk         (clk),
         .reset_n     (reset_n),
+        .test_mode   (1'b0),
         .restart     (restart),
         .word_in     (word_in),
         .delay       (delay),
@@ -219,6 +220,19 @@ module delay_line_miter #(
         line_delay_active: assert (u_line.line_delay == active_delay);
         read_pointer_behind: assert (u_line.read_pointer == u_line.write_pointer - u_line.line_delay);
         read_active_nonzero: assert (u_line.read_active == (u_line.line_delay != 9'd0));
+        engine_equal: assert (u_line.u_bist_engine.port_enable == u_reference.u_bist_engine.port_enable
+                              && u_line.u_bist_engine.macro_bist_enable == u_reference.u_bist_engine.macro_bist_enable
+                              && u_line.u_bist_engine.macro_read_enable == u_reference.u_bist_engine.macro_read_enable
+                              && u_line.u_bist_engine.macro_read_address == u_reference.u_bist_engine.macro_read_address
+                              && u_line.u_bist_engine.write_pending == u_reference.u_bist_engine.write_pending
+                              && u_line.u_bist_engine.operation_data == u_reference.u_bist_engine.operation_data
+                              && u_line.u_bist_engine.macro_write_enable == u_reference.u_bist_engine.macro_write_enable
+                              && u_line.u_bist_engine.macro_write_address == u_reference.u_bist_engine.macro_write_address
+                              && u_line.u_bist_engine.macro_write_data == u_reference.u_bist_engine.macro_write_data
+                              && u_line.u_bist_engine.compare_pending == u_reference.u_bist_engine.compare_pending
+                              && u_line.u_bist_engine.expected_pending == u_reference.u_bist_engine.expected_pending
+                              && u_line.u_bist_engine.compare_enable == u_reference.u_bist_engine.compare_enable
+                              && u_line.u_bist_engine.compare_expected == u_reference.u_bist_engine.compare_expected);
     end
 
 endmodule

@@ -55,9 +55,10 @@ for task in free_reach gated_reach; do
 done
 
 # Planted changes, each of which must fail the named assertion on a trace from reset: the swap term removed from
-# the registered read pointer, and a write port left enabled while the BIST holds the macros.
+# the registered read pointer, and a write port left enabled while the BIST holds the macros. Each task keeps only
+# its named assertion, so that a failure of another one cannot end the trace first.
 plant() {
-    local name=$1 expression=$2 assertion=$3 step
+    local name=$1 expression=$2 assertion=$3 task=$4 step
     rm -rf "$work/$name"_rtl
     mkdir -p "$work/$name"_rtl
     local planted_line="$work/$name"_rtl/me_delay_line.sv
@@ -68,11 +69,11 @@ plant() {
         return
     fi
     export PLANTED_DELAY_LINE=$planted_line
-    rm -rf "$work/planted"
-    run_task planted
-    mv "$work/planted.log" "$work/$name.log"
+    rm -rf "$work/$task"
+    run_task "$task"
+    mv "$work/$task.log" "$work/$name.log"
     rm -rf "$work/$name"
-    mv "$work/planted" "$work/$name"
+    mv "$work/$task" "$work/$name"
     step=$(grep -Eo "failed assertion delay_line_miter\.$assertion at .* step [0-9]+" "$work/$name.log" \
         | grep -Eo '[0-9]+$' | sort -n | head -n 1)
     if [ "$task_status" -eq 2 ] && [ "$task_done" = "DONE (FAIL, rc=2)" ] && [ -n "$step" ]; then
@@ -85,8 +86,8 @@ plant() {
 }
 
 caught=()
-plant no_swap "s/assign next_read_pointer = swap ? /assign next_read_pointer = 1'b0 ? /" word_out_equal
-plant write_in_hold "s/write_enable_low <= !bist_hold \&\& /write_enable_low <= /" ports_off_in_hold
+plant no_swap "s/assign next_read_pointer = swap ? /assign next_read_pointer = 1'b0 ? /" word_out_equal planted_word_out
+plant write_in_hold "s/write_enable_low <= !bist_hold \&\& /write_enable_low <= /" ports_off_in_hold planted_hold
 
 if [ ${#failures[@]} -eq 0 ]; then
     echo "DELAY LINE PROOF PASS free and gated clocks proven, covers reached, planted changes fail: $(IFS=','; echo "${caught[*]}" | sed 's/,/, /g')"
