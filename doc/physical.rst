@@ -211,6 +211,152 @@ to east, with equal lengths, and chain 7 holds the ``reg_clk`` domain.
 No chain crosses a clock, so no lockup latch is needed, and no chain ends on
 a synchronizer's first stage.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a later functional change can be made
+in the metal layers alone.
+They stand in eighteen groups beside the logic that such a change would most
+likely touch, twelve in the centre band and one in the channel of each delay
+line.
+Each group holds the same 24 cells and the tie cells that hold their inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count in a group
+   * - ``sg13g2_inv_1``
+     - 2
+   * - ``sg13g2_inv_4``
+     - 1
+   * - ``sg13g2_buf_4``
+     - 1
+   * - ``sg13g2_nand2_1``
+     - 3
+   * - ``sg13g2_nand3_1``
+     - 1
+   * - ``sg13g2_nor2_1``
+     - 3
+   * - ``sg13g2_nor3_1``
+     - 1
+   * - ``sg13g2_and2_1``
+     - 1
+   * - ``sg13g2_a21oi_1``
+     - 2
+   * - ``sg13g2_o21ai_1``
+     - 2
+   * - ``sg13g2_a22oi_1``
+     - 1
+   * - ``sg13g2_xor2_1``
+     - 1
+   * - ``sg13g2_xnor2_1``
+     - 1
+   * - ``sg13g2_mux2_1``
+     - 2
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+   * - ``sg13g2_tielo``
+     - 8, for the group's 60 inputs
+
+The eighteen groups hold 432 spare cells and 144 tie cells.
+The spare cells are 1.0% of the 42,896 cells in the final layout of
+release 1.2.
+A spare cell is named ``spare_GROUP_CELL_N``, with the kit's cell name
+less its ``sg13g2_`` prefix (``spare_blend2_nand2_1_0``), and a tie net
+``spare_GROUP_low_N``.
+
+The placement stage adds the groups after global placement and the scan
+stitching, and before the first electrical repair.
+A group in the centre band goes to the centroid of the instances whose
+names begin with its hierarchy.
+A channel group goes to the centroid of its delay line's instances between
+the two macros of its pair.
+The keyers are found from the compositor's instance names, so the number of
+groups follows ``NUM_KEYERS``.
+Legalization then spreads each group over at most 48 by 45 um.
+The centres below are those of the placement run with spare cells, the
+placement stage on release 1.2's power grid database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Logic
+     - Centre (um)
+   * - ``settings``
+     - ``u_settings``
+     - (907, 638)
+   * - ``mix``
+     - ``u_compositor.u_mix``
+     - (651, 851)
+   * - ``keyer0`` to ``keyer3``
+     - ``u_compositor.g_keyer[i].u_keyer``
+     - (1075, 899), (1184, 548), (1613, 902), (1617, 471)
+   * - ``blend0`` to ``blend3``
+     - ``u_compositor.g_keyer[i].u_blend``
+     - (1047, 823), (1349, 686), (1705, 775), (1830, 629)
+   * - ``divide_out``
+     - ``u_compositor.u_divide_out``
+     - (2105, 690)
+   * - ``output``
+     - ``u_compositor.u_output``
+     - (2260, 697)
+   * - ``program_delay``
+     - ``u_program_delay`` in its channel, west column, north band
+     - (339, 1250)
+   * - ``preset_delay``
+     - ``u_preset_delay`` in its channel, west column, south band
+     - (346, 173)
+   * - ``keyer0_delay`` to ``keyer3_delay``
+     - ``g_keyer[i].u_delay_line`` in its channel
+     - (1166, 1248), (1168, 180), (1944, 1251), (1949, 168)
+
+Every input of a spare cell is tied low by a ``sg13g2_tielo`` of its own
+group, the flip-flops' data, scan input, scan enable, clock and reset
+included, so a spare flip-flop is held in reset at 0.
+A tie cell drives at most eight inputs.
+Its Liberty pin sets no limit of its own, so the library's default fanout
+limit of 8 binds it, and eight inputs a few microns away stay far below the
+default capacitance limit of 300 fF.
+Every output is left open, and the spare flip-flops are on no scan chain.
+
+The stage connects the spare cells' supply pins, then marks the cells and
+their tie nets dont_touch in the database, because ``global_connect`` skips
+a dont_touch cell.
+After its last detailed placement the spare cells are FIRM.
+``repair_design``, ``repair_timing`` and ``remove_buffers`` neither resize,
+remove nor buffer a dont_touch cell or net, and the legalization of the
+clock tree, routing and ECO stages moves no FIRM cell.
+In the clock tree stage run on the placement with spare cells, every spare
+cell kept its cell, place, orientation and ties.
+A metal-only change clears the mark on the cells and nets that it uses.
+
+The timer lists a register whose clock pin is tied as unclocked.
+The placement stage's check of constrained timing therefore accepts a list
+of unclocked register pins that holds the spare flip-flops' clock pins and
+nothing else.
+Sign-off's ``constrained`` check passed on the placement with spare cells in
+an early run, and its ``structure``, ``equiv`` and ``gatesim`` checks passed
+on the clock tree database that followed it.
+
+The floorplan check counts the spare cells by group and cell against the
+placement script's list.
+It fails a group that lacks a cell, a spare cell that is not FIRM or not
+dont_touch, an input that is not tied by a tie cell of the group, a tie cell
+over the fanout limit, an output on a net, or a group spread over more than
+100 um.
+It also needs a group in every channel and spare cells between 0.8% and
+1.5% of the cells.
+
+The spare and tie cells take 7,283 um2, which the utilization counts.
+In the placement run with spare cells the placed utilization was 56.2%,
+against 56.0% in release 1.2's placement, and the placed setup slack was
+unchanged at +0.027 ns.
+The spare cells never switch, so their share of the workload's power is
+their leakage, 0.08 uW at the typical corner by the library's state tables
+with every input low.
+
 Power grid
 ----------
 

@@ -160,6 +160,123 @@ for {set index 0} {$index < $core_chains} {incr index} {
 puts $report "chain 7 reg_clk [scan_chain [nearest_order $port_registers] 7]"
 close $report
 
+# Spare cells for metal-only changes stand in groups beside the logic that a functional change would most likely
+# touch, and in each delay line's channel. Every input is tied low and every output is left open. The cells and
+# their tie nets are marked dont_touch, which the database keeps, so that no later repair resizes, removes or
+# buffers them.
+set spare_cells {
+    sg13g2_inv_1 2 sg13g2_inv_4 1 sg13g2_buf_4 1 sg13g2_nand2_1 3 sg13g2_nand3_1 1 sg13g2_nor2_1 3
+    sg13g2_nor3_1 1 sg13g2_and2_1 1 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_a22oi_1 1 sg13g2_xor2_1 1
+    sg13g2_xnor2_1 1 sg13g2_mux2_1 2 sg13g2_sdfrbpq_1 2
+}
+
+# The tie cells set no fanout limit of their own, so the library's default of 8 binds them.
+set tie_fanout 8
+
+# spare groups in the centre band, each as a name, an instance prefix and no box
+set keyers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_compositor\.g_keyer\[([0-9]+)\]\.u_keyer\.} [string map {\\ {}} [$inst getName]] -> index]} {
+        lappend keyers $index
+    }
+}
+set spare_groups [list settings u_settings. {} mix u_compositor.u_mix. {}]
+foreach index [lsort -integer -unique $keyers] {
+    lappend spare_groups keyer$index "u_compositor.g_keyer\[$index\].u_keyer." {}
+    lappend spare_groups blend$index "u_compositor.g_keyer\[$index\].u_blend." {}
+}
+lappend spare_groups divide_out u_compositor.u_divide_out. {} output u_compositor.u_output. {}
+
+# spare groups in the channels, each with the box between its delay line's macros
+set macro_pairs [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend macro_pairs [regsub {\.u_ram_(low|high)\.u_macro$} [string map {\\ {}} [$inst getName]] {}] \
+            [$inst getBBox]
+    }
+}
+dict for {delay_line boxes} $macro_pairs {
+    lassign $boxes first second
+    set channel [list [expr {min([$first xMin], [$second xMin])}] [expr {min([$first yMax], [$second yMax])}] \
+        [expr {max([$first xMax], [$second xMax])}] [expr {max([$first yMin], [$second yMin])}]]
+    if {[regexp {^g_keyer\[([0-9]+)\]} $delay_line -> index]} {
+        set group keyer${index}_delay
+    } else {
+        set group [regsub {^u_} $delay_line {}]
+    }
+    lappend spare_groups $group $delay_line. $channel
+}
+
+# the centroid of each group's logic, within its channel for a channel group
+set sums [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    lassign [$inst getLocation] x y
+    foreach {group prefix box} $spare_groups {
+        if {[string first $prefix $name] != 0} continue
+        if {[llength $box]} {
+            lassign $box x1 y1 x2 y2
+            if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
+        }
+        dict lappend sums $group [list $x $y]
+    }
+}
+
+set spare_insts {}
+set spare_nets {}
+foreach {group prefix box} $spare_groups {
+    # A channel that holds none of its delay line's cells gets its group at its centre, so that a broken
+    # floorplan still reaches the macro checks below.
+    if {![dict exists $sums $group] && [llength $box]} {
+        lassign $box x1 y1 x2 y2
+        dict set sums $group [list [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]]
+    }
+    if {![dict exists $sums $group]} {
+        error "no instance of $prefix for the spare group $group"
+    }
+    set points [dict get $sums $group]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+
+    # the group's cells, stacked at its centre for legalization to spread
+    set inputs {}
+    foreach {master count} $spare_cells {
+        for {set n 0} {$n < $count} {incr n} {
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] \
+                spare_${group}_[regsub {^sg13g2_} $master {}]_$n]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend spare_insts $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend inputs $iterm
+                }
+            }
+        }
+    }
+
+    # tie cells, each for up to tie_fanout inputs
+    for {set n 0} {$n * $tie_fanout < [llength $inputs]} {incr n} {
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] spare_${group}_tielo_$n]
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        set net [odb::dbNet_create $block spare_${group}_low_$n]
+        [$tie findITerm L_LO] connect $net
+        foreach iterm [lrange $inputs [expr {$n * $tie_fanout}] [expr {($n + 1) * $tie_fanout - 1}]] {
+            $iterm connect $net
+        }
+        lappend spare_insts $tie
+        lappend spare_nets $net
+    }
+}
+
+# Supplies are connected first, since global_connect skips dont_touch cells.
+global_connect
+foreach object [concat $spare_insts $spare_nets] {
+    $object setDoNotTouch 1
+}
+puts "spare cells: [llength $spare_insts] in [expr {[llength $spare_groups] / 3}] groups, with their tie cells"
+
 # electrical and timing repair on placement parasitics
 estimate_parasitics -placement
 buffer_ports
@@ -171,6 +288,11 @@ detailed_placement
 optimize_mirroring
 repair_design_with_test_pins
 detailed_placement
+
+# The spare cells keep these places through every later legalization.
+foreach inst $spare_insts {
+    $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 
 # macros inside the core, on the grid, upright and apart
@@ -210,6 +332,19 @@ estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose
 set setup_report [sta::redirect_string_end]
+
+# The timer lists the spare flip-flops' clock pins, which are tied low, as unclocked. That list is dropped when
+# it holds those pins and nothing else.
+set spare_clock_pins {}
+foreach inst $spare_insts {
+    if {[[$inst getMaster] isSequential]} {
+        lappend spare_clock_pins [$inst getName]/CLK
+    }
+}
+set unclocked {Warning: There (?:is|are) [0-9]+ unclocked register/latch pins?\.\n((?:  \S+\n?)*)}
+if {[regexp $unclocked $setup_report section pins] && [lsort $pins] eq [lsort $spare_clock_pins]} {
+    set setup_report [string map [list $section {}] $setup_report]
+}
 if {[string trim $setup_report] ne ""} {
     puts $setup_report
     error "check_setup found unconstrained or unclocked timing"

@@ -466,7 +466,11 @@ run_check "scan chains" {
     set unscanned 0
     foreach inst $cells {
         set master [$inst getMaster]
-        if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+
+        # spare flip-flops stand outside the chains
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        } elseif {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
             lappend scan_flops $inst
         } elseif {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
             incr unscanned
@@ -550,6 +554,196 @@ run_check "scan chains" {
         append figure ", [join [lrange $problems 0 3] {, }]"
     }
     list [expr {[llength $problems] == 0}] $figure
+}
+
+run_check "spare cells" {
+    # a group's contents as the flow gives them, and the tie cells' fanout limit from the library
+    set file [open flow/place.tcl]
+    set text [read $file]
+    close $file
+    if {![regexp {\nset spare_cells \{([^\}]*)\}} $text -> contents]} {
+        error "flow/place.tcl sets no spare_cells"
+    }
+    set expected [dict create]
+    foreach {master count} $contents {
+        dict set expected [regsub {^sg13g2_} $master {}] $count
+    }
+    set file [open $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+    set header [read $file 4000]
+    close $file
+    if {![regexp {default_max_fanout\s*:\s*([0-9.]+)} $header -> fanout_limit]} {
+        error "the library sets no default_max_fanout"
+    }
+
+    # spare cells by group, named spare_GROUP_CELL_N
+    set problems {}
+    set groups [dict create]
+    set standard_cells 0
+    foreach inst $cells {
+        if {[[$inst getMaster] isFiller]} continue
+        incr standard_cells
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        set kind [regsub {^sg13g2_} [[$inst getMaster] getName] {}]
+        if {![regexp "^spare_(.+)_${kind}_\[0-9\]+\$" $name -> group]} {
+            lappend problems "$name is not named for its cell $kind"
+            continue
+        }
+        dict lappend groups $group $inst
+    }
+    if {[dict size $groups] == 0} {
+        error "no spare cells in $block_path"
+    }
+
+    set spare_count 0
+    set tie_count 0
+    set extents {}
+    set centres {}
+    dict for {group members} $groups {
+        set counts [dict create]
+        set xs {}
+        set ys {}
+        foreach inst $members {
+            set name [$inst getName]
+            set kind [regsub {^sg13g2_} [[$inst getMaster] getName] {}]
+            dict incr counts $kind
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+                lappend problems "$name is [$inst getPlacementStatus], not fixed in place"
+            }
+            if {![$inst isDoNotTouch]} {
+                lappend problems "$name is not dont_touch"
+            }
+
+            # A tie cell drives only inputs of its own group, within the fanout limit.
+            if {$kind in {tielo tiehi}} {
+                incr tie_count
+                set net [[$inst findITerm [expr {$kind eq "tielo" ? "L_LO" : "L_HI"}]] getNet]
+                if {$net eq "NULL"} {
+                    lappend problems "$name drives no net"
+                    continue
+                }
+                if {![$net isDoNotTouch]} {
+                    lappend problems "net [$net getName] is not dont_touch"
+                }
+                set loads [expr {[llength [$net getITerms]] - 1}]
+                if {$loads > $fanout_limit} {
+                    lappend problems "$name drives $loads inputs, over the limit of $fanout_limit"
+                }
+                foreach iterm [$net getITerms] {
+                    if {![string match "spare_${group}_*" [[$iterm getInst] getName]]} {
+                        lappend problems "$name drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                    }
+                }
+                if {[llength [$net getBTerms]]} {
+                    lappend problems "$name drives a port"
+                }
+                continue
+            }
+
+            # Every input hangs on a tie cell of the group, and every output is open.
+            incr spare_count
+            foreach iterm [$inst getITerms] {
+                set pin "$name/[[$iterm getMTerm] getName]"
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    if {$net ne "NULL"} {
+                        lappend problems "$pin drives net [$net getName]"
+                    }
+                } elseif {[$iterm isInputSignal]} {
+                    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}
+                            || ![string match "spare_${group}_*" [[$driver getInst] getName]]} {
+                        lappend problems "$pin is not tied by its group"
+                    }
+                }
+            }
+        }
+
+        # complete, and in one place
+        dict for {kind count} $expected {
+            set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+            if {$found != $count} {
+                lappend problems "group $group has $found of $count $kind"
+            }
+        }
+        foreach kind [dict keys $counts] {
+            if {![dict exists $expected $kind] && $kind ni {tielo tiehi}} {
+                lappend problems "group $group has [dict get $counts $kind] $kind, which a group does not hold"
+            }
+        }
+        set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+        set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        lappend extents [list $group $width $height]
+        if {$width > 100.0 || $height > 100.0} {
+            lappend problems [format "group %s spreads over %.0f x %.0f um" $group $width $height]
+        }
+        lappend centres $group [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
+
+    # a group in each channel between a stacked pair of macros, the others in the centre band
+    set centre_low -inf
+    foreach inst $south_band {
+        set centre_low [expr {max($centre_low, [[$inst getBBox] yMax])}]
+    }
+    set centre_high inf
+    foreach inst $north_band {
+        set centre_high [expr {min($centre_high, [[$inst getBBox] yMin])}]
+    }
+    set in_centre 0
+    foreach {group x y} $centres {
+        if {$y > $centre_low && $y < $centre_high} {
+            incr in_centre
+        }
+    }
+    set channels 0
+    set served 0
+    foreach band [list $south_band $north_band] {
+        foreach range [macro_columns] {
+            set stack {}
+            foreach inst $band {
+                if {[[$inst getBBox] xMin] == [lindex $range 0]} {
+                    lappend stack [$inst getBBox]
+                }
+            }
+            if {[llength $stack] != 2} continue
+            incr channels
+            lassign $stack first second
+            set bottom [expr {min([$first yMax], [$second yMax])}]
+            set top [expr {max([$first yMin], [$second yMin])}]
+            set inside {}
+            foreach {group x y} $centres {
+                if {$x >= [lindex $range 0] && $x <= [lindex $range 1] && $y >= $bottom && $y <= $top} {
+                    lappend inside $group
+                }
+            }
+            if {[llength $inside]} {
+                incr served
+            } else {
+                lappend problems [format "no group in the channel at x %.2f, y %.2f um" [microns [lindex $range 0]] \
+                    [microns $bottom]]
+            }
+        }
+    }
+
+    # about 1% of the block's cells
+    set share [expr {100.0 * $spare_count / $standard_cells}]
+    if {$share < 0.8 || $share > 1.5} {
+        lappend problems [format "spare cells %.2f%% of the cells" $share]
+    }
+    set widest [lindex [lsort -real -decreasing -index 1 $extents] 0]
+    set tallest [lindex [lsort -real -decreasing -index 2 $extents] 0]
+    set figure [format "%d groups, %d in the centre band, a group in %d of %d channels, %d spare cells and %d tie\
+        cells, %.2f%% of %d cells (accepted 0.8 to 1.5%%), widest group %s %.0f um, tallest %s %.0f um" \
+        [dict size $groups] $in_centre $served $channels $spare_count $tie_count $share $standard_cells \
+        {*}[lrange $widest 0 1] [lindex $tallest 0] [lindex $tallest 2]]
+    if {[llength $problems]} {
+        append figure ", [llength $problems] problems: [join [lrange $problems 0 3] {, }]"
+    }
+    list [expr {[llength $problems] == 0 && $channels > 0}] $figure
 }
 
 run_check "routing layers" {

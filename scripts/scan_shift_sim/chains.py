@@ -15,6 +15,15 @@ args = parser.parse_args()
 
 netlist = Netlist(args.netlist, cell_directions(args.cells.split(",")))
 scan_registers = {name for name, (cell, pins) in netlist.instances.items() if "SCD" in pins}
+
+# Spare flops have their clock tied and their output open, and wait for a metal change; they shift nothing.
+spares = set()
+for name in scan_registers:
+    cell, pins = netlist.instances[name]
+    driver, _ = netlist.driver(pins.get("CLK", ""))
+    if driver != "port" and re.match(r"sg13g2_tie(lo|hi)$", netlist.instances[driver][0]) and "Q" not in pins:
+        spares.add(name)
+scan_registers -= spares
 problems = []
 lengths = []
 inversions = []
@@ -45,7 +54,7 @@ for (first, second), count in shared.items():
 off_chain = len(scan_registers - set(on_chain))
 if off_chain:
     problems.append(f"{off_chain} scan registers on no chain")
-print(f"{len(on_chain)} of {len(scan_registers)} scan registers on a chain")
+print(f"{len(on_chain)} of {len(scan_registers)} scan registers on a chain, {len(spares)} spare flops with a tied clock")
 
 # lengths stated elsewhere, which the simulation must then measure
 if args.expect:

@@ -8,7 +8,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setLocation [expr {[$macro xMax] + 2 * $dbu}] [expr {[$macro yMin] + 10 * $dbu}]
         break
     }

@@ -128,6 +128,10 @@ check_fault narrow_gap "macro arrangement" "gap of 70\.[0-9]+ um" $faults/narrow
 check_fault broken_chain "scan chains" "chain [0-9] breaks after" $faults/broken_chain.tcl > $work/broken_chain.result
 check_fault chain_ends_on_synchronizer "scan chains" "chain 0 ends on .*first_stage" \
     $faults/chain_ends_on_synchronizer.tcl > $work/chain_ends_on_synchronizer.result
+check_fault spare_output_connected "spare cells" "spare_[a-z0-9_]+_inv_1_0/Y drives net" \
+    $faults/spare_output_connected.tcl > $work/spare_output_connected.result
+check_fault spare_group_without_flops "spare cells" "group [a-z0-9_]+ has 0 of [0-9]+ sdfrbpq_1" \
+    $faults/spare_group_without_flops.tcl > $work/spare_group_without_flops.result
 check_fault top_metal2_strap "routing layers" "[1-9][0-9]* shapes on TopMetal2" \
     $faults/top_metal2_strap.tcl > $work/top_metal2_strap.result
 check_fault taps_off_centreline "supply taps" "VDD tap 2 at y 650\.00, off the centreline" \
