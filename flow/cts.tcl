@@ -15,6 +15,14 @@ proc sta_pin {iterm} {
     return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+proc late_arrival {iterm} {
+    return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+proc early_arrival {iterm} {
+    return [get_property [sta_pin $iterm] arrival_min_rise]
+}
+
 # A clock buffer of the given cell at x, y (dbu) on the net feed, driving the given load pins on a new net.
 proc add_clock_buffer {master feed loads inst_name net_name x y} {
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $inst_name]
@@ -35,70 +43,443 @@ proc add_clock_buffer {master feed loads inst_name net_name x y} {
 # them with the registers. They return after it, higher in their clock's tree.
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set pairs [dict create]
+set pair_clock_nets [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set delay_line [regsub {\.u_ram_(low|high)\.u_macro$} [$inst getName] {}]
     dict lappend pairs $delay_line $inst
     foreach pin $macro_clock_pins {
+        set net [[$inst findITerm $pin] getNet]
+        dict set pair_clock_nets $delay_line $net
         [$inst findITerm $pin] disconnect
     }
 }
 
-# clock tree
-# The kit's fanout limit of 8 binds the tree too, so clusters hold at most 8 sinks.
-set cluster_size 8
-set buffer_distance 100
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cluster_size \
-    -distance_between_buffers $buffer_distance -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -apply_ndr none -repair_clock_nets
-
-# The tree builder puts a buffer at a point of its tree, which can lie across a macro from the registers it
-# drives, and the net then detours through a gap. Each buffer that drives registers moves to the centre of
-# its loads before legalization.
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+# the nets that feed the pairs' clocks, above a keyer's gate where there is one
+set macro_feed_nets {}
+dict for {delay_line net} $pair_clock_nets {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
-    set xs {}
-    set ys {}
-    set registers 0
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set net [[[$driver getInst] findITerm CLK] getNet]
+    }
+    lappend macro_feed_nets $net
+}
+
+# clock tree
+# The tree is built here rather than by clock_tree_synthesis, whose H-tree halves its region at every level
+# and so reaches 5,000 registers through 14 levels at a fanout of 2. Every net of this tree has at most 8
+# loads, the kit's fanout limit, and every register of a clock sits at the same depth: leaf buffers of 8
+# registers, branch buffers of 8 leaves, a group buffer for each part of a channel or of the centre band,
+# and the trunk above them.
+set fanout_limit 8
+
+# Leaves gather registers within 120 um, branches leaves within 400 um, and a gate copy leaves within 120 um
+# (half perimeter), so that leaf nets and the gate's weak output stay short where registers lie scattered.
+set level_spans {leaf 120 branch 400 copy 120 group inf trunk inf}
+set buffer_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# floorplan: the centre band between the macro rows, and the channel between the macros of each pair
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set south_top 0
+set north_bottom inf
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < $die_middle} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
+}
+set centre_line [expr {($south_top + $north_bottom) / 2}]
+set channels [dict create]
+dict for {delay_line macros} $pairs {
+    set boxes [lmap macro $macros {$macro getBBox}]
+    dict set channels $delay_line [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+        [tcl::mathfunc::min {*}[lmap box $boxes {$box yMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes {$box yMin}]]]
+}
+
+proc region {x y} {
+    dict for {delay_line box} $::channels {
+        lassign $box left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            return $delay_line
+        }
+    }
+    return centre
+}
+
+# The point of the centre band at the mouth of the gap beside a channel's open end nearest x (dbu). An outer
+# column's channel is open only towards the core.
+proc channel_mouth {delay_line x} {
+    lassign [dict get $::channels $delay_line] left bottom right top
+    set core [$::block getCoreArea]
+    set mouth_x {}
+    foreach {end open} [list [expr {$left - 20 * $::dbu}] [expr {$left > [$core xMin]}] \
+            [expr {$right + 20 * $::dbu}] [expr {$right < [$core xMax]}]] {
+        if {$open && ($mouth_x eq "" || abs($end - $x) < abs($mouth_x - $x))} {
+            set mouth_x $end
+        }
+    }
+    return [list $mouth_x [expr {$bottom > $::centre_line ? $::north_bottom : $::south_top}]]
+}
+
+proc loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc pin_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Groups of at most fanout_limit items {x y ...}, made by halving a set across its longer side so that every
+# group but one is full. A group wider than span (the half perimeter of its box, dbu) is halved again.
+proc split_groups {items span} {
+    set size $::fanout_limit
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $size && ($width + $height <= $span || [llength $items] == 1)} {
+        return [list $items]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+    if {[llength $items] <= $size} {
+        set first [expr {[llength $items] / 2}]
+    } else {
+        set first [expr {([llength $items] + $size - 1) / $size / 2 * $size}]
+    }
+    return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $span] \
+        [split_groups [lrange $sorted $first end] $span]]
+}
+
+# A cell of the tree at x, y (dbu), driving the load pins on a new clock net. Its input is left for the level
+# above.
+proc add_tree_cell {master inst_name net_name loads x y} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $inst_name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block $net_name]
+    $net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    foreach iterm $loads {
+        $iterm connect $net
+    }
+    return $inst
+}
+
+# The registers of a clock, each with the clock gates in front of it, outermost first, found from the port's
+# net. A load that is not a register's clock pin must be a gate, whose output clocks registers and gates.
+proc clock_sinks {net gates} {
+    set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        if {![regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
-            incr registers
+        if {[dict exists $::register_clock_pins $iterm]} {
+            lappend sinks [list $iterm $gates]
+            continue
         }
-        lassign [$load getLocation] x y
-        lappend xs $x
-        lappend ys $y
+        set gate [$iterm getInst]
+        if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+            error "clock net [$net getName] reaches [$gate getName], which is neither a register nor a clock gate"
+        }
+        set output [$gate findITerm GCLK]
+        if {[$output getNet] eq "NULL"} {
+            error "clock gate [$gate getName] drives nothing"
+        }
+        dict set ::gate_pins $gate [list [[$iterm getMTerm] getName] [[$output getMTerm] getName] [$output getNet]]
+        lappend sinks {*}[clock_sinks [$output getNet] [concat $gates [list $gate]]]
     }
-    if {$registers} {
-        [$driver getInst] setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    return $sinks
+}
+
+set register_clock_pins [dict create]
+set register_nets [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set register_clock_pins $iterm 1
+    if {[$iterm getNet] ne "NULL"} {
+        dict set register_nets $iterm [$iterm getNet]
+    }
+}
+set gate_pins [dict create]
+set gate_of [dict create]
+set tree_levels [dict create]
+set copies 0
+
+# A copy of a clock gate that drives the given loads, with the gate's own enables. The gate itself serves its
+# first group, moved to that group.
+proc gate_copy {gate loads x y} {
+    lassign [dict get $::gate_pins $gate] clock_pin output_pin output_net
+    if {![dict exists $::gate_of $gate]} {
+        dict set ::gate_of $gate $gate
+        $gate setLocation [expr {round($x)}] [expr {round($y)}]
+        foreach iterm $loads {
+            $iterm connect $output_net
+        }
+        return $gate
+    }
+    set name "[$gate getName]_copy_[incr ::copies]"
+    set copy [add_tree_cell [[$gate getMaster] getName] $name ${name}_clock $loads $x $y]
+    foreach iterm [$gate getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ne $clock_pin && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm $pin] connect [$iterm getNet]
+        }
+    }
+    dict set ::gate_of $copy $gate
+    return $copy
+}
+
+# A chain of gate copies, innermost driving the loads and each outer one the next, all at one place. A
+# register behind nested gates thus sees one gate more than one behind a single gate. Returns the outermost
+# copy.
+proc gate_chain {gates loads x y} {
+    set cell ""
+    foreach gate [lreverse $gates] {
+        set cell [gate_copy $gate $loads $x $y]
+        set loads [list [$cell findITerm [lindex [dict get $::gate_pins $gate] 0]]]
+    }
+    return $cell
+}
+
+# One level of the tree: the items of each key are split into groups, and each group gets a cell at its
+# centre that drives the group's input pins. Items are {x y input key gate}.
+proc tree_level {port level items} {
+    set keys [dict create]
+    foreach item $items {
+        dict lappend keys [lindex $item 3] $item
+    }
+    set above {}
+    dict for {key members} $keys {
+        set span [dict get $::level_spans $level]
+        if {$level eq "branch" && [lindex $members 0 4] ne "NULL"} {
+            set span [dict get $::level_spans copy]
+        }
+        foreach group [split_groups $members [expr {$span * $::dbu}]] {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group])}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
+            set loads [lmap item $group {lindex $item 2}]
+            set gate [lindex $group 0 4]
+            if {$level eq "branch" && $gate ne "NULL"} {
+                set cell [gate_chain $gate $loads $x $y]
+                set input [$cell findITerm [lindex [dict get $::gate_pins [lindex $gate 0]] 0]]
+            } else {
+                set name ${port}_${level}_[incr ::cell_count($port,$level)]
+                set cell [add_tree_cell [lindex $::buffer_masters end] ${name}_buffer $name $loads $x $y]
+                set input [$cell findITerm A]
+            }
+            dict set ::tree_levels $cell $level
+            lappend above [list $x $y $input [lindex $group 0 3] [expr {$level eq "leaf" ? $gate : "NULL"}]]
+        }
+    }
+    return $above
+}
+
+proc trunk_tree {port items halvings} {
+    if {$halvings} {
+        set sorted [lsort -real -index 0 $items]
+        set half [expr {[llength $sorted] / 2}]
+        set items [list [trunk_tree $port [lrange $sorted 0 [expr {$half - 1}]] [expr {$halvings - 1}]] \
+            [trunk_tree $port [lrange $sorted $half end] [expr {$halvings - 1}]]]
+    }
+    set x [mean [lmap item $items {lindex $item 0}]]
+    set name ${port}_trunk_[incr ::cell_count($port,trunk)]
+    set cell [add_tree_cell [lindex $::buffer_masters end] ${name}_buffer $name [lmap item $items {lindex $item 2}] \
+        $x $::centre_line]
+    dict set ::tree_levels $cell trunk
+    return [list $x $::centre_line [$cell findITerm A] trunk NULL]
+}
+
+foreach port {clk reg_clk} {
+    set sinks [clock_sinks [[$block findBTerm $port] getNet] {}]
+    set items {}
+    foreach sink $sinks {
+        lassign $sink iterm gates
+        foreach gate $gates {
+            set clock_input [$gate findITerm [lindex [dict get $gate_pins $gate] 0]]
+            if {[$clock_input getNet] ne "NULL"} {
+                $clock_input disconnect
+            }
+        }
+        set gate [expr {[llength $gates] ? $gates : "NULL"}]
+        lassign [pin_location $iterm] x y
+        $iterm disconnect
+        set key [list [region $x $y] [join [lmap gate $gates {$gate getName}] /]]
+        lappend items [list $x $y $iterm $key $gate]
+    }
+
+    # Leaves and branches keep to one gate and one region, groups to one region. A gated branch is driven by
+    # a copy of its gate, placed among its leaves so that the gate's weak output drives a short wire, and
+    # gated and free registers sit at the same depth.
+    set items [tree_level $port leaf $items]
+    set items [tree_level $port branch $items]
+    set items [tree_level $port group [lmap item $items {lset item 3 [lindex $item 3 0]}]]
+
+    # A channel's groups hang on a buffer in the centre band at the mouth of the gap beside the channel, which
+    # carries the wire through the gap. The channel's registers are then a buffer later than the centre
+    # band's, which adds to the macros' lead over them.
+    set channel_groups [dict create]
+    set centre_groups {}
+    foreach item $items {
+        if {[lindex $item 3] eq "centre"} {
+            lappend centre_groups [lset item 3 trunk]
+        } else {
+            dict lappend channel_groups [lindex $item 3] $item
+        }
+    }
+    set items $centre_groups
+    dict for {delay_line members} $channel_groups {
+        lassign [channel_mouth $delay_line [mean [lmap item $members {lindex $item 0}]]] x y
+        set name ${port}_channel_[incr ::cell_count($port,channel)]
+        set cell [add_tree_cell [lindex $buffer_masters end] ${name}_buffer $name \
+            [lmap item $members {lindex $item 2}] $x $y]
+        dict set tree_levels $cell group
+        lappend items [list $x $y [$cell findITerm A] trunk NULL]
+    }
+
+    # A clock whose registers spread over more than half the core gets a trunk along the centre line: an
+    # H-tree that halves its groups west and east at each level, until a trunk buffer drives at most 8 of
+    # them, so that every group sees the same number of trunk buffers and about the same wire. Any other
+    # clock is gathered like its groups. The root buffer stands at the port's end of the centre band.
+    set sink_xs [lmap sink $sinks {lindex [pin_location [lindex $sink 0]] 0}]
+    if {[tcl::mathfunc::max {*}$sink_xs] - [tcl::mathfunc::min {*}$sink_xs] > [[$block getCoreArea] dx] / 2} {
+        set halvings [expr {max(0, int(ceil(log(double([llength $items]) / $fanout_limit) / log(2)))) + 1}]
+        set items [list [trunk_tree $port $items $halvings]]
+    }
+    while {[llength $items] > $fanout_limit} {
+        set items [tree_level $port trunk $items]
+    }
+    set bterm [$block findBTerm $port]
+    lassign [$bterm getFirstPinLocation] found port_x port_y
+    set root_y [expr {$port_y < $die_middle ? $south_top : $north_bottom}]
+    set root [add_tree_cell [lindex $buffer_masters end] ${port}_root_buffer ${port}_root \
+        [lmap item $items {lindex $item 2}] $port_x $root_y]
+    dict set tree_levels $root root
+
+    # The macros of this clock get a root of their own beside the register tree's, which their drivers may
+    # take for the earliest feed.
+    if {[$bterm getNet] in $macro_feed_nets} {
+        set macro_root [add_tree_cell sg13g2_buf_16 ${port}_macro_root_buffer ${port}_macro_root {} $port_x $root_y]
+        [$macro_root findITerm A] connect [$bterm getNet]
+    }
+    [$root findITerm A] connect [$bterm getNet]
+}
+# Trunk nets, from the root to the level above the leaf buffers, feed only buffers and clock gates. They
+# take double width at the default spacing. Double spacing as well overflowed the channels' tracks, and the
+# global router then took the rule off delay lines' trunk nets. The clock ports' own nets keep the default
+# rule, since their pins stand one track from their neighbours. The estimates of placement parasitics read the
+# rule, so the tree's buffers are sized for the double-width wire.
+create_ndr -name clock_trunk -width *2
+proc assign_trunk_rule {} {
+    set trunk {}
+    set pending [lmap port {clk reg_clk} {[$::block findBTerm $port] getNet}]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set next {}
+        set leaf 0
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf_[0-9]+|slgcp_1)$} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            } else {
+                set leaf 1
+            }
+        }
+        if {!$leaf && [llength $next] && ![llength [$net getBTerms]]} {
+            lappend trunk $net
+            if {[$net getNonDefaultRule] eq "NULL"} {
+                assign_ndr -ndr clock_trunk -net [$net getName]
+            }
+        }
+        lappend pending {*}$next
+    }
+    return $trunk
+}
+assign_trunk_rule
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# buffer sizes
+# Each buffer takes the smallest size whose output slew at the slow corner stays within the target, leaves
+# first, so that each level sees the input pins of the level below. Leaf nets keep the registers' clock pins
+# within the sign-off limit of 150 ps at the typical corner.
+set slew_targets {leaf 0.18 branch 0.25 group 0.2 trunk 0.2 root 0.2}
+proc output_slew {inst master} {
+    replace_cell [$inst getName] $master
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} continue
+        est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
+    }
+    foreach load [loads [[$inst findITerm X] getNet]] {
+        set worst [expr {max($worst, [get_property [sta_pin $load] slew_max])}]
+    }
+    return $worst
+}
+foreach level {leaf branch group trunk root} {
+    dict for {inst cell_level} $tree_levels {
+        if {$cell_level ne $level || [[$inst getMaster] getName] ni $buffer_masters} continue
+        foreach master $buffer_masters {
+            if {[output_slew $inst $master] <= [dict get $slew_targets $level]} break
+        }
     }
 }
 
-# The tree builder can give a small tree's root more than the fanout limit (16 on reg_clk). Such a net's
-# loads are split, west to east, among new buffers of 8 loads each, all one level deeper.
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+# skew
+# Each leaf buffer then moves a size at a time, between buf_1 and buf_4, towards the mean slow-corner arrival
+# of the registers that sit as deep as its own, a smaller size only within the slew target. This evens out
+# the spread that the branch buffers' and gate copies' loads leave, and a gate copy's leaves make up for the
+# copy, which has one size. Larger sizes would load the branch above them enough to undo their own gain.
+set leaf_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set leaves [dict create]
+dict for {inst level} $tree_levels {
+    if {$level ne "leaf"} continue
+    set depth 0
+    set net [[$inst findITerm A] getNet]
+    while {![llength [$net getBTerms]]} {
+        incr depth
+        set driver [[$net getFirstOutput] getInst]
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm [lindex [dict get $gate_pins [dict get $gate_of $driver]] 0]]
+        }
+        set net [$input getNet]
+    }
+    dict set leaves $inst [list "[[lindex [$net getBTerms] 0] getName] $depth" [loads [[$inst findITerm X] getNet]]]
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+    set arrivals [dict create]
+    dict for {inst entry} $leaves {
+        lassign $entry depth pins
+        foreach pin $pins {
+            dict lappend arrivals $depth [late_arrival $pin]
         }
     }
-    if {[llength $loads] <= $cluster_size} continue
-    set loads [lmap entry [lsort -integer -index 0 $loads] {lindex $entry 1}]
-    set groups [expr {([llength $loads] + $cluster_size - 1) / $cluster_size}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * [llength $loads] / $groups}] \
-            [expr {($group + 1) * [llength $loads] / $groups - 1}]]
-        set xs [lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]
-        set ys [lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]
-        set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        add_clock_buffer sg13g2_buf_8 $net $members [$net getName]_buffer_$group [$net getName]_$group {*}$location
+    set targets [dict map {depth values} $arrivals {mean $values}]
+    dict for {inst entry} $leaves {
+        lassign $entry depth pins
+        set arrival [mean [lmap pin $pins {late_arrival $pin}]]
+        set size [lsearch -exact $leaf_masters [[$inst getMaster] getName]]
+        if {$arrival > [dict get $targets $depth] + 0.03 && $size < [llength $leaf_masters] - 1} {
+            output_slew $inst [lindex $leaf_masters $size+1]
+        } elseif {$arrival < [dict get $targets $depth] - 0.03 && $size > 0} {
+            if {[output_slew $inst [lindex $leaf_masters $size-1]] > [dict get $slew_targets leaf]} {
+                output_slew $inst [lindex $leaf_masters $size]
+            }
+        }
     }
 }
+
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -139,13 +520,6 @@ proc clock_port {net} {
     return ""
 }
 
-proc late_arrival {iterm} {
-    return [get_property [sta_pin $iterm] arrival_max_rise]
-}
-
-proc early_arrival {iterm} {
-    return [get_property [sta_pin $iterm] arrival_min_rise]
-}
 
 
 # The clock pins of a delay line's registers in the channel between its two macros.
@@ -187,7 +561,7 @@ set macro_lead 1.0
 # A repeater beside the cell that drives the feed, behind a copy of the clock gate where one is given, carries
 # the clock to a buffer beside the pins. The tree then sees only one more pin, and the pins get a sharp edge,
 # since the macros' hold time grows with their clock's slew.
-proc drive_macros {name feed gate pins} {
+proc drive_macros {name delay_line feed gate pins} {
     set driver [$feed getFirstOutput]
     if {$driver eq "NULL"} {
         set driver [lindex [$feed getITerms] 0]
@@ -212,8 +586,17 @@ proc drive_macros {name feed gate pins} {
     lappend added $repeater
     set xs [lmap pin $pins {expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}}]
     set ys [lmap pin $pins {expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}}]
-    lappend added [add_clock_buffer sg13g2_buf_8 [[$repeater findITerm X] getNet] $pins ${name}_buffer $name \
-        [mean $xs] [mean $ys]]
+
+    # A far channel gets a second repeater in the centre band at the mouth of the gap beside the channel, so
+    # that no stretch of the wire is much over a millimetre.
+    set trunk [[$repeater findITerm X] getNet]
+    if {abs([mean $xs] - $x) + abs([mean $ys] - $y) > 1200 * $::dbu} {
+        set mouth [add_clock_buffer sg13g2_buf_16 $trunk {} ${name}_mouth_repeater ${name}_channel \
+            {*}[channel_mouth $delay_line $x]]
+        lappend added $mouth
+        set trunk [[$mouth findITerm X] getNet]
+    }
+    lappend added [add_clock_buffer sg13g2_buf_8 $trunk $pins ${name}_buffer $name [mean $xs] [mean $ys]]
     return $added
 }
 
@@ -233,6 +616,7 @@ proc remove_drive {added} {
 }
 
 set macro_drivers [dict create]
+set macro_root_net [[$macro_root findITerm X] getNet]
 dict for {delay_line macros} $pairs {
     set registers [channel_clock_pins $delay_line $macros]
     set register_arrival [mean [lmap pin $registers {late_arrival $pin}]]
@@ -248,15 +632,22 @@ dict for {delay_line macros} $pairs {
     set ys [lmap pin $pins {expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}}]
     set x [mean $xs]
     set y [mean $ys]
-    set nearest [lindex $registers 0]
+    set nearest NULL
     set best inf
     foreach pin $registers {
+        if {![dict exists $register_nets $pin] || [dict get $register_nets $pin] ne [dict get $pair_clock_nets $delay_line]} {
+            continue
+        }
         lassign [[$pin getInst] getLocation] rx ry
         set distance [expr {abs($rx - $x) + abs($ry - $y)}]
         if {$distance < $best} {
             set best $distance
             set nearest $pin
         }
+    }
+    # The macros take the gate of their own clock net, never an inner gate of their delay line.
+    if {$nearest eq "NULL"} {
+        error "no register in the channel of $delay_line shares its macros' clock net"
     }
 
     # its path up the tree, through the clock gate to the port, each net with the gate below it
@@ -273,6 +664,7 @@ dict for {delay_line macros} $pairs {
         }
         set net $parent
     }
+    lappend path $macro_root_net $gate
 
     # the deepest feed that gives the lead
     set added {}
@@ -283,58 +675,40 @@ dict for {delay_line macros} $pairs {
                 lappend loads $iterm
             }
         }
-        if {[llength $loads] >= $cluster_size} continue
-        if {$register_arrival - [late_arrival [lindex $loads 0]] < $macro_lead} continue
+        if {[llength $loads] >= $fanout_limit || [llength [$feed getBTerms]]} continue
+        if {$register_arrival - [late_arrival [$feed getFirstOutput]] < $macro_lead} continue
         remove_drive $added
-        set added [drive_macros ${delay_line}.macro_clock $feed $gate $pins]
+        set added [drive_macros ${delay_line}.macro_clock $delay_line $feed $gate $pins]
+        set used $feed
         estimate_parasitics -placement
         if {$register_arrival - [late_arrival [lindex $pins 0]] >= $macro_lead} break
     }
     if {![llength $added]} {
         error "no net of the tree leads the registers of $delay_line by $macro_lead ns"
     }
-    dict set macro_drivers $delay_line [list [$feed getName] $registers]
+    dict set macro_drivers $delay_line [list [$used getName] $registers $pins]
+}
+
+# the macro root's size, now that it has its loads
+foreach master $buffer_masters {
+    if {[output_slew $macro_root $master] <= [dict get $slew_targets root]} break
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Trunk nets, from the root to the level above the leaf buffers, feed only buffers and clock gates. They
-# take double width at the default spacing. Double spacing as well overflowed the channels' tracks, and the
-# global router then took the rule off delay lines' trunk nets. The clock ports' own nets keep the default rule, since their pins stand one
-# track from their neighbours. The tree builder balances some trunk nets with inverters whose outputs are
-# left open, and such a dummy load does not make a net a leaf net.
-set clock_ports [lmap port {clk reg_clk} {[$block findBTerm $port] getNet}]
-set trunk {}
-set pending $clock_ports
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set next {}
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[regexp {^sg13g2_(buf_[0-9]+|slgcp_1)$} [$master getName]]} {
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend next [$output getNet]
-                }
-            }
-        } elseif {![regexp {^sg13g2_inv_[0-9]+$} [$master getName]] ||
-                [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
-            set leaf 1
-        }
+# Each pair's lead is measured again once every driver is in place, since drivers on a shared feed move the
+# registers below it.
+dict for {delay_line entry} $macro_drivers {
+    lassign $entry feed registers pins
+    set lead [expr {[mean [lmap pin $registers {late_arrival $pin}]] - [mean [lmap pin $pins {late_arrival $pin}]]}]
+    if {$lead < $macro_lead} {
+        error [format "the macros of %s lead their registers by %.3f ns, fed from %s" $delay_line $lead $feed]
     }
-    if {!$leaf && [llength $next] && ![llength [$net getBTerms]]} {
-        lappend trunk $net
-    }
-    lappend pending {*}$next
 }
-create_ndr -name clock_trunk -width *2
-foreach net $trunk {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
+
+# The rule goes also to the macro drivers' own trunk nets.
+set trunk [assign_trunk_rule]
 
 # Port budgets count from the registers' mean clock arrival, which the constraints find once the tree exists.
 set ::clock_tree_built 1
@@ -395,6 +769,7 @@ set early [dict create]
 foreach pin [sta::all_registers -clock_pins] {
     if {[[[$pin instance] cell] name] eq $sram} continue
     set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
     foreach key [list [clock_port [$iterm getNet]] [clock_group [$iterm getNet]]] {
         dict lappend late $key [late_arrival $iterm]
         dict lappend early $key [early_arrival $iterm]

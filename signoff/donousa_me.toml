@@ -101,3 +101,8 @@ sources.VSS = [
     ["TopMetal1", 1598.16, 703.08],
     ["TopMetal1", 2059.92, 703.08],
 ]
+
+# Release 1.3 draws at least 10% less than release 1.2's 118.06 mW at the peak workload.
+[[goal]]
+figure = "power_mw"
+max = 106.0
