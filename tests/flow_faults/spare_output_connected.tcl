@@ -8,9 +8,15 @@ foreach inst [$block getInsts] {
 }
 set gate [$block findInst spare_${group}_nand2_1_0]
 set input [$gate findITerm A]
-foreach object [list $inverter $gate [$input getNet]] {
+set tie [$input getNet]
+foreach object [list $inverter $gate $tie] {
     $object setDoNotTouch 0
 }
 set net [odb::dbNet_create $block spare_${group}_used]
 [$inverter findITerm Y] connect $net
 $input connect $net
+
+# The marks return, so that the check has only the connection to find.
+foreach object [list $inverter $gate $tie $net] {
+    $object setDoNotTouch 1
+}
