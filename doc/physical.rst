@@ -102,19 +102,43 @@ In the final layout of a42feab, every pin on the south edge is on Metal2.
 Clocks
 ------
 
-The ``clk`` tree serves about 5,100 registers and the 48 clock pins of the
+The ``clk`` tree serves about 5,200 registers and the 48 clock pins of the
 macros, and the ``reg_clk`` tree serves the register port.
 Each keyer's delay line and keyer sit behind their own clock gate, and the
 divider of the divide-out and the BIST sequencer behind one each.
-The library's fanout limit of 8 binds the tree, so leaf clusters hold at most
-eight sinks.
+Register groups that hold in most cycles sit behind gates of their own, as
+the clock gate section of the specification lists, and in a keyer's delay
+line these are behind the keyer's gate.
+
+The tree is built by the clock tree stage's own script from the floorplan,
+and no net of it has more than 8 loads, the library's fanout limit.
+Leaf buffers drive at most 8 registers of one clock gate within 120 um, and
+branch buffers at most 8 leaves.
+Where the leaves are gated, a copy of their clock gate, with the gate's own
+enables, drives them in place of the branch buffer, so that gated and free
+registers sit at the same depth and the gate's weak output drives a short
+wire.
+A register behind nested gates gets a chain of copies, one of each gate.
+Group buffers gather the branches of one channel or of the centre band, and
+a channel's groups hang on a buffer in the centre band at the mouth of the
+gap beside the channel.
+The trunk is an H-tree on the centre line of the centre band that halves the
+groups west and east at each level, fed by a root buffer at the port's end
+of the centre band.
+Each buffer takes the smallest size that keeps its slew at the slow corner
+within 0.18 ns on a leaf net and 0.25 ns above it, then moves a size
+towards the mean arrival of the registers at its depth.
+The tool's own tree builder is not used, since its H-tree halves the sink
+region at every level and reached the registers of release 1.2 through 17
+or 18 cells, as ``runs/clock_tree_1_3.rst`` shows.
+
 The trunk, from the root to the level above the leaf buffers, is routed at
 double width, which the derating of the requirements calls for, and at the
 default spacing.
 With double spacing as well, the global router overflowed the channels and
 took the rule off delay lines' trunk nets.
-The clock tree stage gives the rule to the nets that feed only buffers,
-clock gates and the tree builder's dummy inverters, whose outputs are open.
+The clock tree stage gives the rule to the nets that feed only buffers and
+clock gates.
 The detailed router draws a trunk wire at the default width near each cell
 pin (OpenROAD TritonRoute, ``FlexDRWorker::routeNet_prep`` and
 ``FlexDRWorker::splitPathSeg``).
@@ -136,8 +160,12 @@ without delay cells, and gives the macro read path the same nanosecond.
 It takes the same nanosecond from every path into a macro input, so each
 of those inputs comes from a register of its own channel, with at most one
 gate between, and no path from the centre band ends at a macro pin.
-A keyer's gated tree is too shallow for the lead, so its pair hangs on a
-copy of its clock gate fed from the ungated tree above the gate.
+A keyer's pair hangs on a copy of the keyer's clock gate, the gate of the
+macros' own clock net, fed from the ungated trunk above it, and never on an
+inner gate of its delay line.
+The trunk halves once more than the fanout limit needs, and a channel's
+registers sit a buffer later than the centre band's, so every pair keeps
+that lead without delay cells.
 
 Wire parasitics
 ---------------

@@ -39,8 +39,8 @@ proc add_clock_buffer {master feed loads inst_name net_name x y} {
     return $buffer
 }
 
-# The macros' clock pins leave the net before the tree is built, so that the tree builder does not balance
-# them with the registers. They return after it, higher in their clock's tree.
+# The macros' clock pins leave the net before the tree is built, so that the tree does not balance them with
+# the registers. They return after it, higher in their clock's tree.
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set pairs [dict create]
 set pair_clock_nets [dict create]
@@ -127,6 +127,23 @@ proc channel_mouth {delay_line x} {
 
 proc loads {net} {
     return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# the register clock pins below a net of the tree
+proc registers_below {net} {
+    set found {}
+    foreach iterm [loads $net] {
+        if {[dict exists $::register_clock_pins $iterm]} {
+            lappend found $iterm
+            continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[registers_below [$output getNet]]
+            }
+        }
+    }
+    return $found
 }
 
 proc pin_location {iterm} {
@@ -310,7 +327,7 @@ foreach port {clk reg_clk} {
         set gate [expr {[llength $gates] ? $gates : "NULL"}]
         lassign [pin_location $iterm] x y
         $iterm disconnect
-        set key [list [region $x $y] [join [lmap gate $gates {$gate getName}] /]]
+        set key [list [region $x $y] [join [lmap member $gates {$member getName}] /]]
         lappend items [list $x $y $iterm $key $gate]
     }
 
@@ -318,43 +335,50 @@ foreach port {clk reg_clk} {
     # a copy of its gate, placed among its leaves so that the gate's weak output drives a short wire, and
     # gated and free registers sit at the same depth.
     set items [tree_level $port leaf $items]
-    set items [tree_level $port branch $items]
-    set items [tree_level $port group [lmap item $items {lset item 3 [lindex $item 3 0]}]]
 
-    # A channel's groups hang on a buffer in the centre band at the mouth of the gap beside the channel, which
-    # carries the wire through the gap. The channel's registers are then a buffer later than the centre
-    # band's, which adds to the macros' lead over them.
-    set channel_groups [dict create]
-    set centre_groups {}
-    foreach item $items {
-        if {[lindex $item 3] eq "centre"} {
-            lappend centre_groups [lset item 3 trunk]
-        } else {
-            dict lappend channel_groups [lindex $item 3] $item
+    # A clock of at most 8 leaves, none of them gated, hangs them on its root, as reg_clk does.
+    if {[llength $items] > $fanout_limit || [llength [lsearch -all -exact -not -index 4 $items NULL]]} {
+        set items [tree_level $port branch $items]
+        set items [tree_level $port group [lmap item $items {lset item 3 [lindex $item 3 0]}]]
+
+        # A channel's groups hang on a buffer in the centre band at the mouth of the gap beside the channel,
+        # which carries the wire through the gap. The channel's registers are then a buffer later than the
+        # centre band's, which adds to the macros' lead over them.
+        set channel_groups [dict create]
+        set centre_groups {}
+        foreach item $items {
+            if {[lindex $item 3] eq "centre"} {
+                lappend centre_groups [lset item 3 trunk]
+            } else {
+                dict lappend channel_groups [lindex $item 3] $item
+            }
+        }
+        set items $centre_groups
+        dict for {delay_line members} $channel_groups {
+            lassign [channel_mouth $delay_line [mean [lmap item $members {lindex $item 0}]]] x y
+            set name ${port}_channel_[incr ::cell_count($port,channel)]
+            set cell [add_tree_cell [lindex $buffer_masters end] ${name}_buffer $name \
+                [lmap item $members {lindex $item 2}] $x $y]
+            dict set tree_levels $cell group
+            lappend items [list $x $y [$cell findITerm A] trunk NULL]
+        }
+
+        # A clock whose registers spread over more than half the core gets a trunk along the centre line:
+        # an H-tree that halves its groups west and east at each level, so that every group sees the same
+        # number of trunk buffers and about the same wire. It halves once more than the fanout limit needs,
+        # so that a trunk buffer drives at most four groups. The registers then sit a trunk buffer later,
+        # which the macros' lead over their channels needs. Any other clock is gathered like its groups.
+        set sink_xs [lmap sink $sinks {lindex [pin_location [lindex $sink 0]] 0}]
+        if {[tcl::mathfunc::max {*}$sink_xs] - [tcl::mathfunc::min {*}$sink_xs] > [[$block getCoreArea] dx] / 2} {
+            set halvings [expr {max(0, int(ceil(log(double([llength $items]) / $fanout_limit) / log(2)))) + 1}]
+            set items [list [trunk_tree $port $items $halvings]]
+        }
+        while {[llength $items] > $fanout_limit} {
+            set items [tree_level $port trunk $items]
         }
     }
-    set items $centre_groups
-    dict for {delay_line members} $channel_groups {
-        lassign [channel_mouth $delay_line [mean [lmap item $members {lindex $item 0}]]] x y
-        set name ${port}_channel_[incr ::cell_count($port,channel)]
-        set cell [add_tree_cell [lindex $buffer_masters end] ${name}_buffer $name \
-            [lmap item $members {lindex $item 2}] $x $y]
-        dict set tree_levels $cell group
-        lappend items [list $x $y [$cell findITerm A] trunk NULL]
-    }
 
-    # A clock whose registers spread over more than half the core gets a trunk along the centre line: an
-    # H-tree that halves its groups west and east at each level, until a trunk buffer drives at most 8 of
-    # them, so that every group sees the same number of trunk buffers and about the same wire. Any other
-    # clock is gathered like its groups. The root buffer stands at the port's end of the centre band.
-    set sink_xs [lmap sink $sinks {lindex [pin_location [lindex $sink 0]] 0}]
-    if {[tcl::mathfunc::max {*}$sink_xs] - [tcl::mathfunc::min {*}$sink_xs] > [[$block getCoreArea] dx] / 2} {
-        set halvings [expr {max(0, int(ceil(log(double([llength $items]) / $fanout_limit) / log(2)))) + 1}]
-        set items [list [trunk_tree $port $items $halvings]]
-    }
-    while {[llength $items] > $fanout_limit} {
-        set items [tree_level $port trunk $items]
-    }
+    # the root buffer, at the port's end of the centre band
     set bterm [$block findBTerm $port]
     lassign [$bterm getFirstPinLocation] found port_x port_y
     set root_y [expr {$port_y < $die_middle ? $south_top : $north_bottom}]
@@ -370,6 +394,7 @@ foreach port {clk reg_clk} {
     }
     [$root findITerm A] connect [$bterm getNet]
 }
+
 # Trunk nets, from the root to the level above the leaf buffers, feed only buffers and clock gates. They
 # take double width at the default spacing. Double spacing as well overflowed the channels' tracks, and the
 # global router then took the rule off delay lines' trunk nets. The clock ports' own nets keep the default
@@ -436,14 +461,19 @@ foreach level {leaf branch group trunk root} {
 }
 
 # skew
-# Each leaf buffer then moves a size at a time, between buf_1 and buf_4, towards the mean slow-corner arrival
-# of the registers that sit as deep as its own, a smaller size only within the slew target. This evens out
-# the spread that the branch buffers' and gate copies' loads leave, and a gate copy's leaves make up for the
-# copy, which has one size. Larger sizes would load the branch above them enough to undo their own gain.
-set leaf_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
-set leaves [dict create]
+# Each buffer below the root then moves a size at a time towards the mean slow-corner arrival of the
+# registers that sit as deep as its own, the trunk first and the leaves last, a smaller size only within its
+# slew target. This evens out what the spread of loads and wires leaves. A gate copy has one size, so the
+# buffers around it make up for it. Leaves stop at buf_4, since a larger leaf loads its gate copy or branch
+# buffer enough to undo its own gain.
+set sizes {trunk {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    group {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    branch {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    leaf {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}}
+set tuned [dict create]
+set register_depth [dict create]
 dict for {inst level} $tree_levels {
-    if {$level ne "leaf"} continue
+    if {![dict exists $sizes $level] || [[$inst getMaster] getName] ni [dict get $sizes $level]} continue
     set depth 0
     set net [[$inst findITerm A] getNet]
     while {![llength [$net getBTerms]]} {
@@ -455,26 +485,35 @@ dict for {inst level} $tree_levels {
         }
         set net [$input getNet]
     }
-    dict set leaves $inst [list "[[lindex [$net getBTerms] 0] getName] $depth" [loads [[$inst findITerm X] getNet]]]
+    set port [[lindex [$net getBTerms] 0] getName]
+    set below [registers_below [[$inst findITerm X] getNet]]
+    dict set tuned $inst [list $level $below]
+    if {$level eq "leaf"} {
+        foreach pin $below {
+            dict set register_depth $pin "$port [expr {$depth + 1}]"
+        }
+    }
 }
 for {set pass 0} {$pass < 2} {incr pass} {
     set arrivals [dict create]
-    dict for {inst entry} $leaves {
-        lassign $entry depth pins
-        foreach pin $pins {
-            dict lappend arrivals $depth [late_arrival $pin]
-        }
+    dict for {pin depth} $register_depth {
+        dict lappend arrivals $depth [late_arrival $pin]
     }
     set targets [dict map {depth values} $arrivals {mean $values}]
-    dict for {inst entry} $leaves {
-        lassign $entry depth pins
-        set arrival [mean [lmap pin $pins {late_arrival $pin}]]
-        set size [lsearch -exact $leaf_masters [[$inst getMaster] getName]]
-        if {$arrival > [dict get $targets $depth] + 0.03 && $size < [llength $leaf_masters] - 1} {
-            output_slew $inst [lindex $leaf_masters $size+1]
-        } elseif {$arrival < [dict get $targets $depth] - 0.03 && $size > 0} {
-            if {[output_slew $inst [lindex $leaf_masters $size-1]] > [dict get $slew_targets leaf]} {
-                output_slew $inst [lindex $leaf_masters $size]
+    foreach level {trunk group branch leaf} {
+        dict for {inst entry} $tuned {
+            lassign $entry cell_level below
+            if {$cell_level ne $level} continue
+            set target [mean [lmap pin $below {dict get $targets [dict get $register_depth $pin]}]]
+            set arrival [mean [lmap pin $below {late_arrival $pin}]]
+            set masters [dict get $sizes $level]
+            set size [lsearch -exact $masters [[$inst getMaster] getName]]
+            if {$arrival > $target + 0.03 && $size < [llength $masters] - 1} {
+                output_slew $inst [lindex $masters $size+1]
+            } elseif {$arrival < $target - 0.03 && $size > 0} {
+                if {[output_slew $inst [lindex $masters $size-1]] > [dict get $slew_targets $level]} {
+                    output_slew $inst [lindex $masters $size]
+                }
             }
         }
     }
@@ -553,10 +592,12 @@ proc channel_clock_pins {delay_line macros} {
 
 # macro clock drivers
 # Each pair's eight clock pins hang on a buffer of their own, fed from the deepest net of their clock's tree
-# from which they lead the channel's registers by at least 1 ns at the slow corner. That lead meets the macros' input hold without delay cells and gives the read path the same
-# time. A keyer's gated tree is too shallow for it, so a keyer's pair hangs on a copy of its clock gate, fed
-# from the ungated tree above the gate.
+# from which they lead the channel's registers by at least 1 ns at the slow corner. That lead meets the
+# macros' input hold without delay cells and gives the read path the same time. A keyer's pair hangs on a copy
+# of its clock gate, fed from the ungated tree above the gate, and a far pair may take the macro root. The
+# choice keeps 50 ps in hand for legalization and for the drivers that later pairs add to a shared feed.
 set macro_lead 1.0
+set lead_margin 0.05
 
 # A repeater beside the cell that drives the feed, behind a copy of the clock gate where one is given, carries
 # the clock to a buffer beside the pins. The tree then sees only one more pin, and the pins get a sharp edge,
@@ -680,8 +721,9 @@ dict for {delay_line macros} $pairs {
         remove_drive $added
         set added [drive_macros ${delay_line}.macro_clock $delay_line $feed $gate $pins]
         set used $feed
+        assign_trunk_rule
         estimate_parasitics -placement
-        if {$register_arrival - [late_arrival [lindex $pins 0]] >= $macro_lead} break
+        if {$register_arrival - [late_arrival [lindex $pins 0]] >= $macro_lead + $lead_margin} break
     }
     if {![llength $added]} {
         error "no net of the tree leads the registers of $delay_line by $macro_lead ns"
@@ -689,9 +731,14 @@ dict for {delay_line macros} $pairs {
     dict set macro_drivers $delay_line [list [$used getName] $registers $pins]
 }
 
-# the macro root's size, now that it has its loads
-foreach master $buffer_masters {
-    if {[output_slew $macro_root $master] <= [dict get $slew_targets root]} break
+# the macro root's size, now that it has its loads, or its removal where no pair took it
+if {[llength [loads $macro_root_net]]} {
+    foreach master $buffer_masters {
+        if {[output_slew $macro_root $master] <= [dict get $slew_targets root]} break
+    }
+} else {
+    odb::dbInst_destroy $macro_root
+    odb::dbNet_destroy $macro_root_net
 }
 global_connect
 detailed_placement
@@ -760,7 +807,8 @@ proc clock_group {net} {
     }
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
-        return [[$driver getInst] getName]
+        set gate [$driver getInst]
+        return [[expr {[dict exists $::gate_of $gate] ? [dict get $::gate_of $gate] : $gate}] getName]
     }
     return "[[lindex [$net getBTerms] 0] getName] ungated"
 }
