@@ -168,3 +168,29 @@ gated clock, that all four functional enables are off from the edge after the ho
 A copy of the delay line with the hold taken out of the low macro's write enable, the form of mutant 104 on the
 changed RTL, fails that property five edges after reset.
 The proof covers one delay line and its BIST engine with stand-in macros, and not the wiring of the top level.
+
+The run on the register clock gates
+-----------------------------------
+
+The clock gates for register groups that hold change the RTL of five modules, and the draw changes with it.
+The whole sign-off run of the first build of release 1.3 (0a23bb4) passed ``mutants`` with one survivor:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 616 s
+           note: survivor 19 (all): rtl/me_delay_line.sv:199: g_keyer[1].u_delay_line.u_bist_engine.port_enable
+           stuck at 1 in '!restart && port_enable', in the logic of g_keyer[1].u_delay_line.read_valid
+           note: control: set aside by rule, without proof, and redrawn: 105. Each changes only a RAM's idle pins,
+           unused reads or order of words, or scan mode
+
+Survivor 19 is the change that the run on the registered read port drew as mutant 18, on keyer 2's line, and
+proved equivalent.
+On the gated RTL the tool's proof of it stopped at its depth limit, so it stands as a survivor, and the run met
+both bars with 29 of 30 and 20 of 20.
+The same result came from an earlier run of ``--only mutants`` on the gated RTL.
+It does not hold a gate open, so the proof of ``make clock-gate-proof`` does not cover it.
+The bench and the reference model are locked, so no test was added for it.
+The tool itself proved equivalent, and redrew, the three mutants of the gates' enables that it drew: mutant 103
+holds the compositor's stage gate open, and mutants 1 and 97 keep a gate closed in reset, whose registers the
+asynchronous reset sets all the same.
+Mutants 11 and 23, a register left without reset, were proved equivalent too.

@@ -45,6 +45,7 @@ UNIT_RULES = [
     (r"u_compositor\.u_divide_out\.", "divide-out"),
     (r"u_compositor\.u_output\.", "output"),
     (r"u_compositor\.", "compositor timing and transport"),
+    (r"spare_", "spare cells"),
 ]
 PORT_RULES = [
     (r"src_", "source input"),
@@ -417,10 +418,20 @@ def trace_clock(start):
     return clock_of_net[start]
 
 
+# Spare flip-flops have their clock pin tied and wait for a metal change.
+def tied(net):
+    driver = drivers.get(net, ("port", None))[0]
+    return driver != "port" and re.match(r"sg13g2_tie(lo|hi)$", instances[driver][0]) is not None
+
+
 sink_clock = {}
+tied_clock = set()
 for name in instances:
     for pin, net in nets_of(name, "input"):
         if pin_of(name, pin)["clock"] and kind_of(name) != "combinational":
+            if kind_of(name) == "sequential" and tied(net):
+                tied_clock.add(name)
+                continue
             clock = trace_clock(net)
             if kind_of(name) != "gate":
                 sink_clock.setdefault(name, (pin, clock))
@@ -494,6 +505,11 @@ for start in logic:
                 weight[target] += share / len(cell_loads)
         weights[name] = dict(weight)
 
+# Spare cells and their tie cells drive nothing and form a unit of their own.
+for name in logic:
+    if name.startswith("spare_") and not weights[name]:
+        weights[name] = {"spare cells": 1.0}
+
 # Antenna diodes and cells whose outputs are open go with whatever drives their inputs.
 for name in logic:
     if weights[name]:
@@ -557,7 +573,7 @@ groups = defaultdict(lambda: {"flops": [], "toggles": 0.0, "power": 0.0, "clocks
 period = {}
 clock_energy = defaultdict(list)
 for name in instances:
-    if kind_of(name) != "sequential":
+    if kind_of(name) != "sequential" or name in tied_clock:
         continue
     clock_pin, (root, gate) = sink_clock[name]
     if root not in period:
