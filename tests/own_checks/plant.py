@@ -65,6 +65,22 @@ elif args.fault == "no-reset":
 elif args.fault == "closed-gate":
     if args.target not in netlist.instances:
         sys.exit(f"no instance {args.target}")
-    reconnect(args.target, "GATE", "1'b0")
+
+    # The clock tree copies a gate beside its leaves, and repair may buffer the enable, so every gate
+    # whose enable comes from the target's enable through buffers is closed with it.
+    def enable_source(name):
+        net = netlist.instances[name][1]["GATE"]
+        while True:
+            driver, pin = netlist.driver(net)
+            if driver == "port" or not is_buffer(netlist.instances[driver][0]):
+                return driver, pin, net
+            net = netlist.instances[driver][1]["A"]
+
+    source = enable_source(args.target)
+    closed = [name for name, (cell, pins) in netlist.instances.items()
+              if cell == "sg13g2_slgcp_1" and "GATE" in pins and enable_source(name) == source]
+    for name in closed:
+        reconnect(name, "GATE", "1'b0")
+    print(f"closed {len(closed)} gates on the enable of {args.target}")
 
 open(args.output, "w").write(text)

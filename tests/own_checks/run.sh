@@ -49,7 +49,7 @@ expect_failure() {
 expect_failure broken_chain 'FAIL chains 3 not as expected' scripts/scan_shift_sim/run.sh "$work/broken_chain.v"
 expect_failure wrong_length 'FAIL chains 5 not as expected' scripts/scan_shift_sim/run.sh "$netlist" --expect "$work/wrong_length.txt"
 expect_failure no_reset 'FAIL [0-9]+ unknown output samples' scripts/reset_xcheck/run.sh "$work/no_reset.v"
-expect_failure closed_gate 'keyer_pair fail 0' scripts/bist_netlist/run.sh "$work/closed_gate.v"
+expect_failure closed_gate 'BIST NETLIST FAIL [0-9]+ of 4 runs gave the wrong result' scripts/bist_netlist/run.sh "$work/closed_gate.v"
 
 if [ $failures -ne 0 ]; then
     echo "OWN CHECKS BAD INPUTS FAIL $failures of 4 bad inputs passed a check ($netlist)"
