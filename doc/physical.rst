@@ -288,7 +288,7 @@ Each group holds the same 24 cells and the tie cells that hold their inputs.
      - 8, for the group's 60 inputs
 
 The eighteen groups hold 432 spare cells and 144 tie cells.
-The spare cells are 1.0% of the 42,896 cells in the final layout of
+The spare cells are 1.0% of the 42,898 cells in the final layout of
 release 1.2.
 A spare cell is named ``spare_GROUP_CELL_N``, with the kit's cell name
 less its ``sg13g2_`` prefix (``spare_blend2_nand2_1_0``), and a tie net

@@ -233,3 +233,12 @@ The record of each run that decided something is named in the last column.
      - 0
      - 729,075
      - Release 1.2 run from an empty build folder
+   * - First build of release 1.3, clean build of 0a23bb4
+     - whole sign-off, 85.85 mW, equiv and rtl failed on the tree stage's gate chains
+     - -0.244
+     - -0.244
+     - 0.074
+     - 0
+     - 0
+     - 697,374
+     - First build of release 1.3
