@@ -242,3 +242,12 @@ The record of each run that decided something is named in the last column.
      - 0
      - 697,374
      - First build of release 1.3
+   * - Second build of release 1.3, 0349685's flow on the first build's placement inputs
+     - ECO round, sign-off slack and routing only
+     - -0.084
+     - -0.084
+     - 0.075
+     - 0
+     - 0
+     - 696,185
+     - README, Release 1.3
