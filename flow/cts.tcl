@@ -92,22 +92,10 @@ foreach inst [$block getInsts] {
     }
 }
 set centre_line [expr {($south_top + $north_bottom) / 2}]
-set channels [dict create]
-dict for {delay_line macros} $pairs {
-    set boxes [lmap macro $macros {$macro getBBox}]
-    dict set channels $delay_line [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
-        [tcl::mathfunc::min {*}[lmap box $boxes {$box yMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
-        [tcl::mathfunc::max {*}[lmap box $boxes {$box yMin}]]]
-}
+set channels [channel_boxes]
 
 proc region {x y} {
-    dict for {delay_line box} $::channels {
-        lassign $box left bottom right top
-        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
-            return $delay_line
-        }
-    }
-    return centre
+    return [clock_region $::channels $x $y]
 }
 
 # The point of the centre band at the mouth of the gap beside a channel's open end nearest x (dbu). An outer
@@ -129,7 +117,7 @@ proc loads {net} {
     return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-# the register clock pins below a net of the tree
+# the register clock pins below a net of the tree, through its buffers, delay cells and clock gates
 proc registers_below {net} {
     set found {}
     foreach iterm [loads $net] {
@@ -137,6 +125,9 @@ proc registers_below {net} {
             lappend found $iterm
             continue
         }
+        set cell [$iterm getInst]
+        if {![regexp {^sg13g2_((buf|inv)_[0-9]+|dlygate4sd[0-9]_1|slgcp_1)$} [[$cell getMaster] getName]]
+            || [[$iterm getMTerm] getName] ni {A CLK}} continue
         foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend found {*}[registers_below [$output getNet]]
@@ -170,6 +161,17 @@ proc split_groups {items span} {
     }
     return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $span] \
         [split_groups [lrange $sorted $first end] $span]]
+}
+
+# the clock input and output of a cell of the tree, a buffer or a copy of a clock gate
+proc cell_input {inst} {
+    set pin [$inst findITerm A]
+    return [expr {$pin ne "NULL" ? $pin : [$inst findITerm CLK]}]
+}
+
+proc cell_output {inst} {
+    set pin [$inst findITerm X]
+    return [expr {$pin ne "NULL" ? $pin : [$inst findITerm GCLK]}]
 }
 
 # A cell of the tree at x, y (dbu), driving the load pins on a new clock net. Its input is left for the level
@@ -410,7 +412,7 @@ proc assign_trunk_rule {} {
         set leaf 0
         foreach iterm [loads $net] {
             set inst [$iterm getInst]
-            if {[regexp {^sg13g2_(buf_[0-9]+|slgcp_1)$} [[$inst getMaster] getName]]} {
+            if {[regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_1|slgcp_1)$} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend next [$output getNet]
@@ -470,6 +472,17 @@ set sizes {trunk {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     group {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     branch {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     leaf {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}}
+proc move_size {inst level arrival target} {
+    set masters [dict get $::sizes $level]
+    set size [lsearch -exact $masters [[$inst getMaster] getName]]
+    if {$arrival > $target + 0.03 && $size < [llength $masters] - 1} {
+        output_slew $inst [lindex $masters $size+1]
+    } elseif {$arrival < $target - 0.03 && $size > 0} {
+        if {[output_slew $inst [lindex $masters $size-1]] > [dict get $::slew_targets $level]} {
+            output_slew $inst [lindex $masters $size]
+        }
+    }
+}
 set tuned [dict create]
 set register_depth [dict create]
 dict for {inst level} $tree_levels {
@@ -505,16 +518,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
             lassign $entry cell_level below
             if {$cell_level ne $level} continue
             set target [mean [lmap pin $below {dict get $targets [dict get $register_depth $pin]}]]
-            set arrival [mean [lmap pin $below {late_arrival $pin}]]
-            set masters [dict get $sizes $level]
-            set size [lsearch -exact $masters [[$inst getMaster] getName]]
-            if {$arrival > $target + 0.03 && $size < [llength $masters] - 1} {
-                output_slew $inst [lindex $masters $size+1]
-            } elseif {$arrival < $target - 0.03 && $size > 0} {
-                if {[output_slew $inst [lindex $masters $size-1]] > [dict get $slew_targets $level]} {
-                    output_slew $inst [lindex $masters $size]
-                }
-            }
+            move_size $inst $level [mean [lmap pin $below {late_arrival $pin}]] $target
         }
     }
 }
@@ -523,14 +527,14 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The net that feeds the buffer or inverter driving a net, or NULL at a clock gate or port.
+# The net that feeds the buffer, delay cell or inverter driving a net, or NULL at a clock gate or port.
 proc tree_parent {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
         return NULL
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_((buf|inv)_[0-9]+|dlygate4sd[0-9]_1)$} [[$inst getMaster] getName]]} {
         return NULL
     }
     foreach iterm [$inst getITerms] {
@@ -744,6 +748,135 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# planned arrivals
+# Each register of clk is brought to the planned arrival of its region at the slow corner (flow/timing.tcl).
+# The centre band's arrival is that of the latest leaf, less the channel offset for a channel's leaf, so that
+# delay is only ever added. The cells of the tree are then visited from the root down, and one whose registers
+# are all early gets a delay cell in front of its input, beside it, so that an early subtree takes one delay at
+# its top rather than one at each leaf. A delay that takes the subtree's latest register past the tolerance is
+# taken out again.
+set delay_masters {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.37 sg13g2_dlygate4sd1_1 0.29 sg13g2_buf_1 0.15}
+set offsets [dict create]
+dict for {pin depth} $register_depth {
+    if {[lindex $depth 0] eq "clk"} {
+        dict set offsets $pin [expr {[region {*}[pin_location $pin]] eq "centre" ? 0.0 : $channel_offset}]
+    }
+}
+set base 0.0
+dict for {inst entry} $tuned {
+    lassign $entry level below
+    set below [lmap pin $below {expr {[dict exists $offsets $pin] ? $pin : [continue]}}]
+    if {$level eq "leaf" && [llength $below]} {
+        set base [expr {max($base, [mean [lmap pin $below {expr {[late_arrival $pin] - [dict get $offsets $pin]}}]])}]
+    }
+}
+odb::dbDoubleProperty_create $block planned_clock_arrival $base
+set planned [dict map {pin offset} $offsets {expr {$base + $offset}}]
+
+# earliest, mean and latest lateness against the plan, centre band and channels apart, in the log
+proc plan_status {label} {
+    set values [dict create]
+    dict for {pin arrival} $::planned {
+        dict lappend values [expr {[dict get $::offsets $pin] > 0 ? "channels" : "centre"}] \
+            [expr {[late_arrival $pin] - $arrival}]
+    }
+    dict for {region list} $values {
+        puts [format "lateness %s, %s: %.3f %.3f %.3f ns" $label $region [tcl::mathfunc::min {*}$list] [mean $list] \
+            [tcl::mathfunc::max {*}$list]]
+    }
+}
+
+proc lateness {pins} {
+    set values [lmap pin $pins {expr {[late_arrival $pin] - [dict get $::planned $pin]}}]
+    return [list [mean $values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc depth {inst} {
+    set depth 0
+    while {[set net [[cell_input $inst] getNet]] ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        incr depth
+    }
+    return $depth
+}
+
+proc estimate_nets {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
+        }
+    }
+}
+
+# size steps towards the plan
+# A step that takes the subtree's latest register past the tolerance is taken back.
+foreach level {trunk group branch leaf} {
+    dict for {inst entry} $tuned {
+        lassign $entry cell_level below
+        set below [lmap pin $below {expr {[dict exists $planned $pin] ? $pin : [continue]}}]
+        if {$cell_level ne $level || ![llength $below]} continue
+        for {set step 0} {$step < 3} {incr step} {
+            set master [[$inst getMaster] getName]
+            move_size $inst $level [lindex [lateness $below] 0] 0.0
+            if {[[$inst getMaster] getName] eq $master} break
+            if {[lindex [lateness $below] 1] > $arrival_tolerance - 0.02} {
+                output_slew $inst $master
+                break
+            }
+        }
+    }
+}
+
+set order {}
+dict for {inst level} $tree_levels {
+    if {$level ne "root"} {
+        lappend order [list [depth $inst] $inst]
+    }
+}
+set delays 0
+foreach entry [lsort -integer -index 0 $order] {
+    set inst [lindex $entry 1]
+    set below [lmap pin [registers_below [[cell_output $inst] getNet]] {expr {[dict exists $planned $pin] ? $pin : [continue]}}]
+    if {![llength $below]} continue
+    while 1 {
+        lassign [lateness $below] early late
+        set wanted [expr {min(-$early, $arrival_tolerance - 0.02 - $late)}]
+        set master ""
+        foreach {candidate delay} $delay_masters {
+            if {$delay <= $wanted + 0.06} {
+                set master $candidate
+                break
+            }
+        }
+        if {$master eq ""} break
+        set input [cell_input $inst]
+        set feed [$input getNet]
+        lassign [$inst getLocation] x y
+        set cell [add_clock_buffer $master $feed [list $input] clock_delay_[incr delays] clock_delay_${delays}_net $x $y]
+        estimate_nets $cell
+        estimate_nets [[$feed getFirstOutput] getInst]
+        if {[lindex [lateness $below] 1] > $arrival_tolerance - 0.02} {
+            set net [[$cell findITerm X] getNet]
+            $input disconnect
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            $input connect $feed
+            estimate_nets $inst
+            estimate_nets [[$feed getFirstOutput] getInst]
+            break
+        }
+        dict set tree_levels $cell delay
+    }
+}
+
+puts [format "planned arrival %.3f ns in the centre band, %d delay cells" $base \
+    [llength [lsearch -all [dict values $tree_levels] delay]]]
+plan_status "after the plan"
+
+detailed_placement
+estimate_parasitics -placement
+plan_status "after legalization"
+
 # Each pair's lead is measured again once every driver is in place, since drivers on a shared feed move the
 # registers below it.
 dict for {delay_line entry} $macro_drivers {
@@ -768,9 +901,50 @@ repair_design_with_test_pins
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
+
+# short links in one row
+# A cell of the tree and its only load that stand at one place, a chain of gate copies or a delay cell in
+# front of a cell, go into one row. Across two rows their double-width net would run upright between the two
+# pins' taper regions, where the router draws it at the default width.
+proc rows_apart {} {
+    set links {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        set sinks [loads $net]
+        if {$driver eq "NULL" || [llength $sinks] != 1} continue
+        set source [$driver getInst]
+        set sink [[lindex $sinks 0] getInst]
+        lassign [$source getLocation] source_x source_y
+        lassign [$sink getLocation] x y
+        if {$y != $source_y && abs($x - $source_x) + abs($y - $source_y) <= 20 * $::dbu} {
+            lappend links [list $source $sink]
+        }
+    }
+    return $links
+}
+for {set pass 0} {$pass < 3 && [llength [set links [rows_apart]]]} {incr pass} {
+    foreach link $links {
+        lassign $link source sink
+        lassign [$source getLocation] x y
+        $sink setLocation [expr {$x + [[$source getMaster] getWidth]}] $y
+    }
+    detailed_placement
+}
+set links [rows_apart]
+puts "tree links across rows [llength $links]"
+
 check_placement -verbose
 estimate_parasitics -placement
+plan_status "after timing repair"
 
+# The stage stops where a region's registers leave their planned arrival, and keeps the database beside for
+# inspection.
+set outside [clock_arrival_report $out_dir/clock_arrival.txt]
+if {[llength $outside]} {
+    write_db $out_dir/outside_plan.odb
+    error "clock arrival outside the plan: [join $outside {, }]"
+}
 write_db $out_dir/cts.odb
 
 # macro clock lead, late arrivals at the slow corner and early ones at the fast corner
@@ -832,7 +1006,7 @@ foreach key [lsort [dict keys $late]] {
         [tcl::mathfunc::min {*}$slow] [mean $slow] [tcl::mathfunc::max {*}$slow] \
         [tcl::mathfunc::min {*}$fast] [mean $fast] [tcl::mathfunc::max {*}$fast]]
 }
-puts $report "[llength $trunk] trunk nets at double width"
+puts $report "[llength $trunk] trunk nets at double width, [llength $links] short links across two rows"
 close $report
 
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \

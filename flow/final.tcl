@@ -17,6 +17,7 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format full_clo
     -fields {slew cap fanout} -digits 3 > $out_dir/setup.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded -digits 3 > $out_dir/hold.txt
 timing_summary $out_dir/summary.txt
+clock_arrival_report $out_dir/clock_arrival.txt
 
 # small picture of the routed block, without the supply grid
 save_image -resolution 4.0 -display_option {Layers/TopMetal1 false} $out_dir/$top.png

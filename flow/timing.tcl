@@ -87,3 +87,126 @@ proc extract_corners {folder} {
         read_spef -corner $corner $folder/$corner.spef
     }
 }
+
+# clock regions
+# Each delay line's channel, the rows between its two macros, is a region of the clock tree's plan, and the
+# rest of the core is the centre band. Returns the channels' boxes {left bottom right top} in dbu by delay line.
+proc channel_boxes {} {
+    set boxes [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend boxes [regsub {\.u_ram_(low|high)\.u_macro$} [$inst getName] {}] [$inst getBBox]
+        }
+    }
+    set channels [dict create]
+    dict for {delay_line macros} $boxes {
+        dict set channels $delay_line [list [tcl::mathfunc::min {*}[lmap box $macros {$box xMin}]] \
+            [tcl::mathfunc::min {*}[lmap box $macros {$box yMax}]] [tcl::mathfunc::max {*}[lmap box $macros {$box xMax}]] \
+            [tcl::mathfunc::max {*}[lmap box $macros {$box yMin}]]]
+    }
+    return $channels
+}
+
+proc clock_region {channels x y} {
+    dict for {delay_line box} $channels {
+        lassign $box left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            return $delay_line
+        }
+    }
+    return centre
+}
+
+# The planned arrival of the clk tree's registers at the slow corner (doc/physical.rst, clock arrival plan).
+# A channel's registers come a fixed offset after the centre band's, since the paths from the centre band into
+# the read ports are the short ones, and the channels' registers trail their macros' clock by at least 1 ns.
+# The clock tree stage sets the centre band's arrival from its latest subtree and keeps it in the database.
+set ::channel_offset 0.20
+set ::arrival_tolerance 0.10
+
+proc planned_arrival {region} {
+    set property [odb::dbDoubleProperty_find [ord::get_db_block] planned_clock_arrival]
+    if {$property eq "NULL"} {
+        error "the database holds no planned clock arrival"
+    }
+    return [expr {[$property getValue] + ($region eq "centre" ? 0.0 : $::channel_offset)}]
+}
+
+# The registers' clock pins in the tree, each with its region, its clock port and whether a clock gate stands
+# above it. The
+# macros and the spare flops, whose clock is tied, are left out.
+proc clock_tree_registers {} {
+    set block [ord::get_db_block]
+    set channels [channel_boxes]
+    set clock_nets [dict create]
+    set registers {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+        set net [$iterm getNet]
+        if {![dict exists $clock_nets $net]} {
+            set gated 0
+            set above $net
+            while {[set driver [$above getFirstOutput]] ne "NULL"} {
+                set cell [$driver getInst]
+                if {[[$cell getMaster] getName] eq "sg13g2_slgcp_1"} {
+                    set gated 1
+                    set input [$cell findITerm CLK]
+                } else {
+                    set input [$cell findITerm A]
+                }
+                if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+                set above [$input getNet]
+            }
+            set ports [$above getBTerms]
+            dict set clock_nets $net [list [expr {[llength $ports] ? [[lindex $ports 0] getName] : "none"}] $gated]
+        }
+        set box [$inst getBBox]
+        set region [clock_region $channels [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend registers [list $pin $region {*}[dict get $clock_nets $net]]
+    }
+    return $registers
+}
+
+# Earliest, mean and latest arrival of the clock at the registers of each region, gated and free apart, at the
+# slow and fast corners, against the plan. Returns the regions of the clk tree whose registers leave the
+# planned arrival by more than the tolerance at the slow corner.
+proc clock_arrival_report {path} {
+    set rows [dict create]
+    foreach register [clock_tree_registers] {
+        lassign $register pin region clock gated
+        set slow [get_property $pin arrival_max_rise]
+        set fast [get_property $pin arrival_min_rise]
+        foreach key [list [list $clock $region all] [list $clock $region [expr {$gated ? "gated" : "free"}]]] {
+            dict lappend rows $key [list $slow $fast]
+        }
+    }
+    set outside {}
+    set report [open $path w]
+    puts $report [format "%-8s %-26s %-6s %9s %8s %26s %26s" clock region kind registers planned \
+        "slow min, mean, max (ns)" "fast min, mean, max (ns)"]
+    foreach key [lsort [dict keys $rows]] {
+        lassign $key clock region kind
+        set slow [lmap pair [dict get $rows $key] {lindex $pair 0}]
+        set fast [lmap pair [dict get $rows $key] {lindex $pair 1}]
+        set planned [planned_arrival $region]
+        set shown [format %.3f $planned]
+        if {$clock ne "clk"} {
+            set shown -
+        }
+        set low [tcl::mathfunc::min {*}$slow]
+        set high [tcl::mathfunc::max {*}$slow]
+        puts $report [format "%-8s %-26s %-6s %9d %8s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $clock $region $kind \
+            [llength $slow] $shown $low \
+            [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}] $high [tcl::mathfunc::min {*}$fast] \
+            [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}] [tcl::mathfunc::max {*}$fast]]
+        if {$clock eq "clk" && $kind eq "all" && ($low < $planned - $::arrival_tolerance || $high > $planned + $::arrival_tolerance)} {
+            lappend outside [format "%s %.3f to %.3f ns" $region $low $high]
+        }
+    }
+    puts $report "planned arrival tolerance $::arrival_tolerance ns at the slow corner"
+    close $report
+    return $outside
+}
