@@ -164,8 +164,108 @@ A keyer's pair hangs on a copy of the keyer's clock gate, the gate of the
 macros' own clock net, fed from the ungated trunk above it, and never on an
 inner gate of its delay line.
 The trunk halves once more than the fanout limit needs, and a channel's
-registers sit a buffer later than the centre band's, so every pair keeps
-that lead without delay cells.
+registers sit a buffer later than the centre band's and are planned 0.20 ns
+after it, so every pair keeps that lead without delay cells at the macros.
+
+Clock arrival plan
+~~~~~~~~~~~~~~~~~~
+
+The tree brings every register of ``clk`` to a planned arrival at the slow
+corner that depends only on the register's region.
+The channel between the two macros of a delay line is a region of its own,
+and the rest of the core is the centre band.
+The ``reg_clk`` tree has no plan, since its 62 registers form one group.
+
+The regions exchange data as the table shows, with the worst slack of each
+direction on the placement with ideal clocks, from
+``scripts/reports/region_paths.tcl`` on the placed database of the release
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Register groups
+     - Setup slack
+     - Hold slack
+   * - centre band
+     - channel
+     - the settings' reference into each delay line's read enables, path and
+       bypass words into the write and capture registers
+     - +0.076 ns
+     - +0.234 ns
+   * - channel
+     - centre band
+     - captured words into the bypass and output registers, the core reset's
+       second stage
+     - +1.267 ns
+     - +0.250 ns
+   * - channel
+     - channel
+     - pointers, banks and the BIST engine of one delay line
+     - +1.226 ns
+     - +0.167 ns
+   * - macro
+     - channel
+     - read data into the capture registers
+     - +0.959 ns
+     - +1.830 ns
+   * - centre band or channel
+     - macro
+     - write data, addresses, enables and BIST inputs
+     - +4.778 ns
+     - -0.265 ns
+
+The paths into the read ports are the short ones, and the paths back from
+the channels have more than a nanosecond to spare.
+A channel's registers are therefore planned 0.20 ns after the centre
+band's.
+That gives the paths into the read ports 0.20 ns at the slow corner and
+takes it from the paths back, and at the fast corner it takes about 0.09 ns
+from the hold slack of the paths into the channels.
+The macros lead their channel's registers by at least 1 ns, and the later
+channel helps that lead.
+Every port register stands in the centre band, so the port skew stays
+within the centre band's tolerance and its offset from the mean of all
+registers.
+
+The tree stage sets the centre band's planned arrival from its latest leaf
+buffer, the mean arrival of that leaf's registers less the channel offset
+where the leaf is in a channel, so that delay is only ever added.
+It keeps that value in the database as the property
+``planned_clock_arrival``, and every later stage reports against it.
+Every region's registers must arrive within 0.10 ns of their planned
+arrival at the slow corner, and the stage stops where they do not.
+
+The stage reaches the plan in three steps.
+Each buffer first moves a size towards the mean arrival of the registers at
+its depth, as before.
+It then moves up to three sizes towards the plan, and a step is taken back
+where it would take the subtree's latest register past 0.08 ns.
+Last, the cells of the tree are visited from the root down, and a cell
+whose registers are all early gets a delay cell in front of its input, a
+``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1``
+or ``sg13g2_buf_1`` by the delay still missing.
+An early subtree thus takes its delay once at its top, and not at every
+leaf.
+A delay cell that takes the subtree's latest register past 0.08 ns is taken
+out again.
+
+The stage writes ``clock_arrival.txt`` with the earliest, mean and latest
+arrival of each region, gated and free registers apart, at the slow and the
+fast corner.
+The detailed route and the final stage write the same report on extracted
+parasitics.
+
+A delay cell, a chain of gate copies and the cell it feeds stand at one
+place, and their net is a trunk net at double width.
+Where the two cells land in adjacent rows, the router draws the upright run
+between them at the default width, since it lies in the taper regions of
+both pins, and the trunk check fails it.
+After the last legalization the stage therefore moves the load of such a
+link beside its driver in the driver's row and legalizes again, up to three
+times, and reports the links left across two rows.
 
 Wire parasitics
 ---------------
