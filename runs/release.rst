@@ -1,6 +1,10 @@
 Release 1.0 run
 ===============
 
+Release 1.0, commit 6edb793, was the first hand-off.
+Its release run failed setup by 0.184 ns from a settings register to a
+macro's read enable, and two slew pins of one net.
+
 The release run is ``make signoff`` in a clean checkout of 6edb793 with an
 empty build folder.
 It rebuilt the block from synthesis at eight threads, ran the whole

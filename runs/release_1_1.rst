@@ -1,6 +1,17 @@
 Release 1.1 run
 ===============
 
+Release 1.1, commit 2196dfc, brought the registered read port, so that
+every macro input comes from a register of its own delay line
+(``runs/macro_inputs.rst``), kept the BIST engines apart in synthesis,
+moved the registers that drive macro pins into the channels, and corrected
+the clock trunk check (``runs/clock_trunk_taper.rst``).
+Its clean build's whole sign-off failed only on a stale pending row and on
+two SRAM data pins 6.4 ps over the slew limit, which its ECO round had
+sized before routing.
+A first build of release 1.2 reused this build's stages up to routing and
+passed the whole sign-off and ``--release`` (``runs/eco_held_trunk.rst``).
+
 The release run is ``make signoff`` in a clean clone of 2196dfc with an
 empty build folder.
 It rebuilt the block from synthesis at eight threads, ran the whole

@@ -1,7 +1,10 @@
 Release 1.2 run from an empty build folder
 ==========================================
 
-Release 1.2 was first signed off on a build that reused the release 1.1
+Release 1.2 is the layout of d9ae064, whose ECO round keeps the clock trunk
+and repairs slew, capacitance and fanout on its own extraction
+(``runs/eco_held_trunk.rst``).
+It was first signed off on a build that reused the release 1.1
 build's stages up to routing, as ``runs/eco_held_trunk.rst`` describes.
 This run builds it once more from nothing, so that the release rests on one
 ``make signoff`` of one commit.
@@ -113,9 +116,71 @@ it.
      - 372, 1,498
      - 372, 1,498
 
-``signoff run signoff/donousa_me.toml --release`` ran on this build from
-the commit that adds this record; the release section of the README gives
-its verdict.
+Release run of the sign-off
+---------------------------
+
+``signoff run signoff/donousa_me.toml --release`` then ran on the same
+build from 964ce7a, the commit that records the run, and ended with
+``SIGNOFF PASS donousa_me: 30 passed``, ``record`` among them with 18 of 18
+figures equal to the recorded ones.
+Release 1.2's own ``signoff/pending``, at faafe69, is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Check
+     - State
+     - Note
+   * - ``lock``, ``design``, ``size``, ``structure``, ``crossings``
+     - pass
+     -
+   * - ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``goals``
+     - pass
+     - no mutant survives
+   * - ``equiv``, ``rtl``
+     - pass
+     - compared with ``scan_en`` and ``test_mode`` low
+   * - ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``
+     - pass
+     -
+   * - ``drc``, ``lvs``
+     - pass
+     - the SRAMs are black boxes, not checked inside
+   * - ``power``, ``ir``
+     - pass
+     - typical corner, activity without cell delays
+   * - ``corners``, ``parasitics``, ``clocks``, ``sdc``, ``constrained``,
+       ``exceptions``, ``slack``, ``electrical``
+     - pass
+     -
+   * - ``frozen``, ``rebuilt``, ``levels``, ``faults``
+     - not applicable
+     - no ECO configuration, hierarchy or fault list
+   * - ``record``
+     - not applicable in the whole run, pass in ``--release``
+     - the whole run wrote the figures, ``--release`` compared them
+   * - scan shift, four-state reset, netlist BIST and their planted faults
+     - pass
+     -
+   * - electromigration and its bad inputs
+     - pass
+     -
+   * - clock trunk and its planted faults
+     - pass
+     -
+   * - views, density, reports, and their planted faults
+     - pass
+     -
+
+Open items
+----------
+
+The write data pins of 162 write registers, and the BIST read enables of
+two engines, start in the centre band, up to 237 um from their channel,
+with at least 4.918 ns and 4.529 ns of slack in the release run.
+The block is one flat level, so flat timing across a hierarchy has nothing
+to judge.
 
 Not checked
 -----------

@@ -250,4 +250,4 @@ The record of each run that decided something is named in the last column.
      - 0
      - 0
      - 696,185
-     - README, Release 1.3
+     - Release 1.3
