@@ -242,14 +242,14 @@ The stage reaches the plan in three steps.
 Each buffer first moves a size towards the mean arrival of the registers at
 its depth, as before.
 It then moves up to three sizes towards the plan, and a step is taken back
-where it would take the subtree's latest register past 0.08 ns.
+where it would take the subtree's latest register past 0.07 ns.
 Last, the cells of the tree are visited from the root down, and a cell
 whose registers are all early gets a delay cell in front of its input, a
 ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1``
 or ``sg13g2_buf_1`` by the delay still missing.
 An early subtree thus takes its delay once at its top, and not at every
 leaf.
-A delay cell that takes the subtree's latest register past 0.08 ns is taken
+A delay cell that takes the subtree's latest register past 0.07 ns is taken
 out again.
 
 The stage writes ``clock_arrival.txt`` with the earliest, mean and latest
@@ -263,9 +263,13 @@ place, and their net is a trunk net at double width.
 Where the two cells land in adjacent rows, the router draws the upright run
 between them at the default width, since it lies in the taper regions of
 both pins, and the trunk check fails it.
-After the last legalization the stage therefore moves the load of such a
+After the last legalization the stage therefore puts the load of such a
 link beside its driver in the driver's row and legalizes again, up to three
-times, and reports the links left across two rows.
+times.
+A load still in another row then goes to the nearest free stretch of its
+driver's row within 20 um, or else the driver to the load's row, on the
+row's sites and in its orientation, and the stage reports the links left
+across two rows.
 
 Wire parasitics
 ---------------

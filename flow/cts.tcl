@@ -762,6 +762,7 @@ dict for {pin depth} $register_depth {
         dict set offsets $pin [expr {[region {*}[pin_location $pin]] eq "centre" ? 0.0 : $channel_offset}]
     }
 }
+# the centre band's arrival, from the latest leaf
 set base 0.0
 dict for {inst entry} $tuned {
     lassign $entry level below
@@ -791,15 +792,6 @@ proc lateness {pins} {
     return [list [mean $values] [tcl::mathfunc::max {*}$values]]
 }
 
-proc depth {inst} {
-    set depth 0
-    while {[set net [[cell_input $inst] getNet]] ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
-        set inst [$driver getInst]
-        incr depth
-    }
-    return $depth
-}
-
 proc estimate_nets {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
@@ -819,7 +811,7 @@ foreach level {trunk group branch leaf} {
             set master [[$inst getMaster] getName]
             move_size $inst $level [lindex [lateness $below] 0] 0.0
             if {[[$inst getMaster] getName] eq $master} break
-            if {[lindex [lateness $below] 1] > $arrival_tolerance - 0.02} {
+            if {[lindex [lateness $below] 1] > $arrival_tolerance - 0.03} {
                 output_slew $inst $master
                 break
             }
@@ -827,11 +819,17 @@ foreach level {trunk group branch leaf} {
     }
 }
 
+# delay cells, from the root down
 set order {}
 dict for {inst level} $tree_levels {
-    if {$level ne "root"} {
-        lappend order [list [depth $inst] $inst]
+    if {$level eq "root"} continue
+    set depth 0
+    set cell $inst
+    while {[set net [[cell_input $cell] getNet]] ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set cell [$driver getInst]
+        incr depth
     }
+    lappend order [list $depth $inst]
 }
 set delays 0
 foreach entry [lsort -integer -index 0 $order] {
@@ -840,7 +838,7 @@ foreach entry [lsort -integer -index 0 $order] {
     if {![llength $below]} continue
     while 1 {
         lassign [lateness $below] early late
-        set wanted [expr {min(-$early, $arrival_tolerance - 0.02 - $late)}]
+        set wanted [expr {min(-$early, $arrival_tolerance - 0.03 - $late)}]
         set master ""
         foreach {candidate delay} $delay_masters {
             if {$delay <= $wanted + 0.06} {
@@ -855,7 +853,7 @@ foreach entry [lsort -integer -index 0 $order] {
         set cell [add_clock_buffer $master $feed [list $input] clock_delay_[incr delays] clock_delay_${delays}_net $x $y]
         estimate_nets $cell
         estimate_nets [[$feed getFirstOutput] getInst]
-        if {[lindex [lateness $below] 1] > $arrival_tolerance - 0.02} {
+        if {[lindex [lateness $below] 1] > $arrival_tolerance - 0.03} {
             set net [[$cell findITerm X] getNet]
             $input disconnect
             odb::dbInst_destroy $cell
@@ -923,6 +921,46 @@ proc rows_apart {} {
     }
     return $links
 }
+
+# A load goes to the free stretch of its driver's row nearest the driver, on the row's sites and in its
+# orientation, within 20 um, and where that row has no room, the driver goes to the load's row.
+proc move_into_row {source sink cells} {
+    set row_y [[$source getBBox] yMin]
+    set row ""
+    foreach candidate [$::block getRows] {
+        if {[lindex [$candidate getOrigin] 1] == $row_y} {
+            set row $candidate
+        }
+    }
+    if {$row eq ""} {
+        return 0
+    }
+    set site [[$row getSite] getWidth]
+    set row_left [[$row getBBox] xMin]
+    set row_right [[$row getBBox] xMax]
+    set width [[$sink getMaster] getWidth]
+    set centre [[$source getBBox] xMax]
+    set taken [lsort -integer -index 0 [expr {[dict exists $cells $row_y] ? [dict get $cells $row_y] : {}}]]
+    set best ""
+    set start $row_left
+    foreach interval [concat $taken [list [list $row_right $row_right]]] {
+        lassign $interval left right
+        set low [expr {$row_left + (($start - $row_left + $site - 1) / $site) * $site}]
+        if {$low + $width <= $left} {
+            set x [expr {min(max($low, $centre), $row_left + (($left - $width - $row_left) / $site) * $site)}]
+            if {$best eq "" || abs($x - $centre) < abs($best - $centre)} {
+                set best $x
+            }
+        }
+        set start [expr {max($start, $right)}]
+    }
+    if {$best eq "" || abs($best - $centre) > 20 * $::dbu} {
+        return 0
+    }
+    $sink setOrient [$row getOrient]
+    $sink setLocation $best $row_y
+    return 1
+}
 for {set pass 0} {$pass < 3 && [llength [set links [rows_apart]]]} {incr pass} {
     foreach link $links {
         lassign $link source sink
@@ -930,6 +968,22 @@ for {set pass 0} {$pass < 3 && [llength [set links [rows_apart]]]} {incr pass} {
         $sink setLocation [expr {$x + [[$source getMaster] getWidth]}] $y
     }
     detailed_placement
+}
+set cells [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend cells [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+foreach link [rows_apart] {
+    lassign $link source sink
+    if {[move_into_row $source $sink $cells] || [move_into_row $sink $source $cells]} {
+        foreach inst $link {
+            set box [$inst getBBox]
+            dict lappend cells [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
 }
 set links [rows_apart]
 puts "tree links across rows [llength $links]"

@@ -497,8 +497,40 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
         read_spef -corner $corner $route_dir/$corner.spef
     }
 
-    # Rerouting moves slack by a few tens of picoseconds either way, which the margins cover.
-    repair_timing -setup -setup_margin 0.05
+    # Rerouting moves slack by a few tens of picoseconds either way, which the margins cover. Buffer removal is
+    # left out, since merging the global routes of a removed buffer's two nets stopped the round with GRT-0703
+    # on a layout whose routes came from the detailed router.
+    repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+
+    # The resizer strings new buffers into chains, each driving only the next, which after routing read
+    # 0.11 ns a stage: 28 of them took a settings path 3 ns past its required time. Such chains of three or
+    # more come out again, and setup is repaired once more by sizing alone.
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]] || ![string match rebuffer* [$inst getName]]} continue
+        set length 1
+        set cell $inst
+        while 1 {
+            set loads [lmap iterm [[[$cell findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] != 1} break
+            set cell [[lindex $loads 0] getInst]
+            if {[dict exists $masters [$cell getName]] || ![string match rebuffer* [$cell getName]]} break
+            incr length
+        }
+        if {$length >= 3} {
+            set cell $inst
+            for {set stage 0} {$stage < $length} {incr stage} {
+                lappend chained [$cell getName]
+                set cell [[lindex [lmap iterm [[[$cell findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+            }
+        }
+    }
+    set chained [lsort -unique $chained]
+    puts "new buffers in chains [llength $chained]"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+        repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal
+    }
     repair_timing -hold -hold_margin 0.05
     set moved [place_changed_cells $masters]
 
@@ -516,7 +548,7 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set master [[$iterm getInst] getMaster]
-            if {[regexp {^sg13g2_(buf_[0-9]+|slgcp_1)$} [$master getName]]} {
+            if {[regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_1|slgcp_1)$} [$master getName]]} {
                 incr tree_loads
             } elseif {![regexp {^sg13g2_inv_[0-9]+$} [$master getName]] ||
                     [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {

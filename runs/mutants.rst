@@ -194,3 +194,63 @@ The tool itself proved equivalent, and redrew, the three mutants of the gates' e
 holds the compositor's stage gate open, and mutants 1 and 97 keep a gate closed in reset, whose registers the
 asynchronous reset sets all the same.
 Mutants 11 and 23, a register left without reset, were proved equivalent too.
+
+Survivor 19 on the gated RTL
+----------------------------
+
+``tests/survivor_proof/run.sh`` compares the delay line of the RTL with a
+copy in which the BIST engine's port enable is held at 1 in the read-valid
+decision, both at the ports of ``me_delay_line``.
+The copy is written from the RTL at run time, and the script stops if the
+expression is not found exactly once.
+Both lines share one BIST sequencer, the stand-in macros of the delay line
+proof and the clock gates modelled as enables, and every macro pin and
+register is asserted equal at every edge.
+The proof is not complete, so the script ends with ``SURVIVOR PROOF FAIL``
+and the mutant stands as a survivor that the locked bench does not catch.
+
+.. code-block:: text
+
+   equivalence: not equivalent, word_out_equal fails at step 8 from reset
+   functional: proven by k-induction, BIST enable low
+   functional_reach: 3 covers reached
+   bist_run: not equivalent, word_out_equal fails at step 8 from reset
+   planted: word_out_equal fails at step 5 from reset
+
+In the RTL the port enable falls at the edge after the engine sees the BIST
+hold, and read-valid, capture-valid and the output word then blank the
+line four edges after the hold.
+The mutant keeps read-valid high while the line's delay is below its fill
+count, so a word that entered before the hold leaves as a valid word during
+it.
+The trace of ``bist_run`` runs with the keyer on, no gate opening and
+``test_mode`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - reset
+   * - 1 to 3
+     - ``test_mbist_enable`` high
+   * - 4
+     - ``bist_hold`` rises, and the word 0x90200000 enters at delay 0
+   * - 5
+     - the RTL's port enable falls
+   * - 6
+     - the RTL's read-valid falls, the mutant's stays high
+   * - 8
+     - the RTL puts out the blank word 0x10200000, the mutant 0x90200000
+
+The specification asks for the blank word on every path while the memory
+BIST holds the macros, so the mutant breaks a stated behaviour.
+With ``test_mbist_enable`` held low the two lines are equivalent by
+k-induction, which is why functional stimulus cannot tell them apart.
+The proof covers one delay line and not the top level, and no run on release
+1.2's RTL was made to explain why the tool's proof passed there.
+The planted change holds the port enable at 0 and fails the functional
+proof at step 5.
+The script is run by hand and is not a CI step, since it fails by design
+until the locked bench catches the mutant.
