@@ -257,6 +257,10 @@ arrival of each region, gated and free registers apart, at the slow and the
 fast corner.
 The detailed route and the final stage write the same report on extracted
 parasitics.
+On the trial build of ``runs/clock_arrival_plan.rst`` the extraction read
+each region's mean 23 to 106 ps earlier than the tree stage's estimate, the
+channels of keyers 3 and 4 most, since the estimate's one clock wire
+resistance suits the west half of the trunk better than the east.
 
 A delay cell, a chain of gate copies and the cell it feeds stand at one
 place, and their net is a trunk net at double width.

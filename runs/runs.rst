@@ -251,3 +251,12 @@ The record of each run that decided something is named in the last column.
      - 0
      - 696,185
      - Release 1.3
+   * - Trial build of the balanced tree, tree stage without the link moves and the ECO round of aec8678, on f2d5e56's placement
+     - final database, sign-off slack, clocks and electrical only
+     - +0.148
+     - 0.000
+     - 0.065
+     - 0
+     - 0
+     - 697,169
+     - Clock tree balanced to planned arrivals
