@@ -1,13 +1,18 @@
 Release 1.3
 ===========
 
-The commits after faafe69 carry release 1.3, a power recovery of the block,
-which is not signed off yet.
-Release 1.2 stays buildable from d9ae064 or any commit up to faafe69, and
-the figures of the README's targets table are its own.
-Release 1.3 is to draw at most 106.0 mW at the peak workload, 10% below
-release 1.2, which ``signoff/donousa_me.toml`` sets as a goal, with every
-other target held.
+Release 1.3 is a power recovery of the block, signed off as the layout of
+54de502.
+It is to draw at most 106.0 mW at the peak workload, 10% below release 1.2,
+which ``signoff/donousa_me.toml`` sets as a goal, with every other target
+held.
+Its release run is ``make signoff`` in a clean clone of 54de502 with an
+empty build folder, at eight threads, which took 100 minutes, ended its
+whole sign-off with ``SIGNOFF PASS donousa_me: 29 passed`` and passed all 15
+steps.
+The first two builds of release 1.3 failed, and the clock tree was then
+balanced to planned arrivals (``runs/clock_arrival_plan.rst``).
+Release 1.2 stays buildable from d9ae064 or any commit up to faafe69.
 
 Changes
 -------
@@ -28,6 +33,163 @@ Changes
 * Eighteen groups of 24 spare cells, 432 cells in all, stand beside the
   logic that a later metal-only change would touch, as the physical plan's
   spare cell section describes.
+* The tree stage brings every register of ``clk`` to a planned arrival of
+  its region, the channels 0.20 ns after the centre band, with delay cells
+  at the top of early subtrees, stops where a region leaves the plan by more
+  than 0.10 ns, and reports each region's arrivals at the tree, route and
+  final stages.
+  It moves the two cells of a short tree link into one row.
+* The ECO round repairs setup without removing buffers, and takes out again
+  the chains of new buffers that the resizer strings on a side path.
+
+Release run
+-----------
+
+.. code-block:: text
+
+   SIGNOFF PASS donousa_me: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   scan-shift passed: SCAN SHIFT PASS measured lengths 745 746 745 746 745 746 746 62
+   clock-trunk passed: CLOCK TRUNK PASS clk 741 nets, 58580.8 um in 7324 segments, 2294 pin tapers
+   check-views passed: VIEWS PASS 27 checks
+   0 of 15 steps failed
+
+The tree stage set the centre band's planned arrival to 2.876 ns, put in
+358 delay cells and left 7 tree links across two rows.
+Its regions ended at the slow corner within 2.777 to 2.936 ns in the centre
+band and 2.989 to 3.118 ns in the channels, and the macros led their
+channels' registers by 1.449 to 1.667 ns.
+The ECO round met setup at +0.042 ns and hold at +0.052 ns on its own final
+extraction, with no buffer chain to take out, and sign-off read +0.168 ns
+and +0.078 ns.
+The worst setup path is the recovery of the core reset's second stage from
+``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.2, 7e8eecb
+     - First 1.3 build, 0a23bb4
+     - Release 1.3, 54de502
+   * - power at the peak workload
+     - 118.06 mW
+     - 85.85 mW
+     - 85.93 mW
+   * - clock network, registers, logic, macros
+     - 37.09, 42.43, 15.40, 23.15 mW
+     - 10.26, 37.55, 14.89, 23.15 mW
+     - 10.56, 37.49, 14.73, 23.15 mW
+   * - mean ``clk`` arrival at the registers, slow
+     - 2.881 ns
+     - 2.538 ns
+     - 2.592 ns
+   * - clock skew and port skew, slow
+     - 0.484 and 0.175 ns
+     - 0.906 and 0.491 ns
+     - 0.388 and 0.242 ns
+   * - clock pin slew, typical
+     - 81.8 ps
+     - not recorded here
+     - 117.7 ps
+   * - setup and hold WNS
+     - +0.151 and +0.066 ns
+     - -0.244 and +0.074 ns
+     - +0.168 and +0.078 ns
+   * - ``shift`` setup
+     - +0.993 ns
+     - not recorded here
+     - +0.457 ns
+   * - static IR drop on VDD
+     - 0.527%
+     - 0.516%
+     - 0.532%
+   * - supply electromigration, highest share
+     - 54.3%
+     - 41.9%
+     - 42.0%
+   * - cells and cell area in the final layout
+     - 42,898 and 729,075 um2
+     - 43,681 and 697,374 um2
+     - 43,966 and 697,463 um2
+   * - utilization routed
+     - 58.6%
+     - 57.6%
+     - 57.6%
+   * - mutants caught, all and control
+     - 30 of 30 and 20 of 20
+     - 29 of 30 and 20 of 20
+     - 29 of 30 and 20 of 20
+   * - verdict of the whole sign-off
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF FAIL`` on ``equiv``, ``rtl`` and ``slack``
+     - ``SIGNOFF PASS``
+
+The power goal holds with 20.07 mW to spare.
+The delay cells and the longer tree added 0.30 mW to the clock network
+over the first build.
+``runs/power_1_3_groups.txt`` is the power report by design unit and
+register group of the release run, written by
+``scripts/reports/power_groups.py``.
+
+Arrivals at the tree stage and on the final extraction
+------------------------------------------------------
+
+Each region's mean slow-corner arrival of ``clk``, from the tree stage's
+and the final stage's ``clock_arrival.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Planned
+     - Tree stage
+     - Final extraction
+     - Difference
+   * - centre band
+     - 2.876 ns
+     - 2.849 ns
+     - 2.720 ns
+     - -0.129 ns
+   * - preset delay line
+     - 3.076 ns
+     - 3.073 ns
+     - 2.949 ns
+     - -0.124 ns
+   * - program delay line
+     - 3.076 ns
+     - 3.075 ns
+     - 2.940 ns
+     - -0.135 ns
+   * - keyer 1's delay line
+     - 3.076 ns
+     - 3.036 ns
+     - 2.901 ns
+     - -0.135 ns
+   * - keyer 2's delay line
+     - 3.076 ns
+     - 3.054 ns
+     - 2.988 ns
+     - -0.066 ns
+   * - keyer 3's delay line
+     - 3.076 ns
+     - 3.081 ns
+     - 2.911 ns
+     - -0.170 ns
+   * - keyer 4's delay line
+     - 3.076 ns
+     - 3.057 ns
+     - 2.908 ns
+     - -0.149 ns
+
+The two do not agree within 50 ps.
+About 80 ps of every difference is common to all registers, since the
+clock port's own net was routed at 30 fF, where the trial build's came out
+at 49 fF, and the tree stage's estimate matched the latter.
+The rest is the estimate of the long trunk wires, which reads the east half
+slower than the extraction does (``runs/clock_arrival_plan.rst``).
+On the final extraction the channels still trail the centre band by 0.18
+to 0.27 ns, and the tree stage's stop holds only on its own estimate.
 
 First build
 -----------
@@ -101,9 +263,9 @@ and a data wire.
 ``routing`` and failed setup by 0.084 ns in ``func`` and ``bist`` on one
 endpoint, keyer 1's write pointer in the centre band to its read enable in
 the channel, with hold at +0.075 ns.
-No whole sign-off of that build was run, so release 1.3 stands with the
-setup miss and the clock trunk piece of its first build in
-``signoff/pending``.
+No whole sign-off of that build was run.
+Until the release run, ``signoff/pending`` held the setup miss and the
+clock trunk piece of the first build, and 54de502 removed both rows.
 
 .. list-table::
    :header-rows: 1
@@ -128,32 +290,32 @@ setup miss and the clock trunk piece of its first build in
    * - cell area
      - 696,185 um2 (``runs/runs.rst``)
 
-Cause
------
+Cause of the first two builds' misses
+-------------------------------------
 
 The clock tree's skew between the settings in the centre band and the read
-ports in the channels is the limiting cause, and the power goal is met with
-20 mW to spare.
+ports in the channels limited both builds.
 In the first build the failing path's launch clock came through a copy of
 the settings' write gate 0.415 ns after its capture clock, and in the
-second build the failing path again runs from the centre band into a
+second build the failing path again ran from the centre band into a
 channel.
-No run of a fix for that skew is recorded yet.
+The balanced tree of ``runs/clock_arrival_plan.rst`` removed that skew.
 
 What failed or went unchecked
 -----------------------------
 
 * The first build failed ``equiv``, ``rtl`` and ``slack`` in its whole
   sign-off, and its own checks failed as its record shows.
-* The second build ran from a kept placement, not from an empty build
-  folder, and only ``slack`` and ``routing`` of the sign-off ran on it, so
-  its power, equivalence, DRC and LVS are not known.
-  No run of the project's own checks on it is recorded.
-* The second build's router check left two spacing markers, while
-  sign-off's ``routing`` passed on the same layout.
-* ``signoff/pending`` holds two rows of release 1.3, the setup miss of its
-  first build and its clock trunk piece, with their figures.
-* Mutant 19 stands as a survivor of the first build's run.
+  The second build ran from a kept placement, and only ``slack`` and
+  ``routing`` of the sign-off ran on it.
+* The tree stage's arrivals and the final extraction's differ by 66 to
+  170 ps per region, and the stage's estimate of the clock wires was not
+  refitted.
+* Mutant 19 survives in the release run as in the first build.
+  The project's own proof finds it not equivalent in a BIST run
+  (``runs/mutants.rst``), so the locked bench does not catch a real change.
 * A fault in the enable logic of a register clock gate cannot be seen from
   scan, since ``test_mode`` holds every gate open (design review row
   DR-32).
+* Power is computed at the typical corner only, and the fast corner has no
+  arrival plan of its own.

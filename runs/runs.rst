@@ -260,3 +260,12 @@ The record of each run that decided something is named in the last column.
      - 0
      - 697,169
      - Clock tree balanced to planned arrivals
+   * - Release run of release 1.3, clean build of 54de502
+     - whole sign-off, recorded, 85.93 mW
+     - +0.168
+     - 0.000
+     - 0.078
+     - 0
+     - 0
+     - 697,463
+     - Release 1.3
