@@ -178,10 +178,9 @@ Figures of the current views
 ----------------------------
 
 The figures below were read from ``build/views`` as the release run of
-release 1.2 built them.
+release 1.3 built them.
 That run is ``make signoff`` from an empty build folder in a clean clone of
-commit 7e8eecb, whose flow inputs are those of d9ae064, which is release
-1.2.
+commit 54de502.
 
 .. list-table::
    :header-rows: 1
@@ -199,24 +198,24 @@ commit 7e8eecb, whose flow inputs are those of d9ae064, which is release
      - Metal3 on the west and east edges, Metal2 on the south edge
      - ``donousa_me.lef``
    * - ``clk`` tree latency, min and max, rising edge
-     - 1.040 and 2.438 ns slow, 0.709 and 1.615 ns typical, 0.508 and
-       1.162 ns fast
+     - 1.040 and 2.704 ns slow, 0.671 and 1.665 ns typical, 0.449 and
+       1.076 ns fast
      - ``donousa_me_*.lib``
    * - ``reg_clk`` tree latency, min and max, rising edge
-     - 0.439 and 0.467 ns slow, 0.288 and 0.311 ns typical, 0.198 and
-       0.218 ns fast
+     - 0.748 and 0.870 ns slow, 0.456 and 0.541 ns typical, 0.293 and
+       0.346 ns fast
      - ``donousa_me_*.lib``
    * - setup and hold of the 276 source inputs at the slow corner
-     - setup -1.164 to -0.271 ns, hold 0.792 to 1.470 ns
+     - setup -1.615 to -0.543 ns, hold 0.967 to 1.787 ns
      - ``donousa_me_slow.lib``
 
-The whole sign-off of the release 1.2 run ended with ``SIGNOFF PASS`` on
+The whole sign-off of the release 1.3 run ended with ``SIGNOFF PASS`` on
 that layout, with 29 checks passed.
-It met setup with a worst slack of 0.151 ns at the slow corner and hold with
-a worst slack of 0.066 ns at the fast corner.
+It met setup and recovery with a worst slack of 0.168 ns at the slow corner
+and hold with a worst slack of 0.078 ns at the fast corner.
 No pin was over the slew, capacitance or fanout limits in any mode or
-corner, and the worst slew was 0.578 ns against 0.595 ns at the slow
-corner, at ``A_DIN[7]`` of the lower SRAM of keyer 4's pair.
+corner, and the worst slew was 0.577 ns against 0.595 ns at the slow
+corner, at ``A_DIN[26]`` of the lower SRAM of keyer 2's pair.
 These views therefore come from a signed-off layout.
 In the same run the views check passed its 27 checks on them, and the fault
 script's eight planted faults failed it in each of the 10 ways that the
@@ -294,6 +293,9 @@ sign-off run in ``build/signoff/full`` and the final database.
    * - ``electromigration.txt``
      - the electromigration check's table by rail, layer and via type at
        1.25 times the workload's current, and the segments it leaves out
+   * - ``power_groups.txt``
+     - power of the same run by design unit and by register group, with
+       the groups whose registers hold
 
 The electromigration report is written by the check itself and ends on the
 check's verdict line, so the two cannot disagree.

@@ -9,11 +9,9 @@ This document gives what the chip's floorplan, supply, clocks, timing and
 test must provide for the block.
 
 Figures name the run that made them.
-They come from the release run of release 1.2, which built commit 7e8eecb
-from an empty build folder in a clean clone and ran its whole sign-off at
-the peak workload.
-7e8eecb has the flow inputs of d9ae064, which is release 1.2, so every
-stage of that run has the input hashes of d9ae064.
+They come from the release run of release 1.3, ``make signoff`` from an
+empty build folder in a clean clone of commit 54de502, which ran its whole
+sign-off at the peak workload.
 The figures are those that ``make reports`` writes to ``build/reports`` and
 those of the views that the run built.
 The whole sign-off run ended with ``SIGNOFF PASS``, 29 checks passed.
@@ -21,7 +19,7 @@ The whole sign-off run ended with ``SIGNOFF PASS``, 29 checks passed.
 Placement
 ---------
 
-The abstract of the release 1.2 run is the macro ``donousa_me`` of class
+The abstract of the release 1.3 run is the macro ``donousa_me`` of class
 ``BLOCK``, 2,308.8 um wide and 1,406.16 um high, with its origin at the
 lower left corner.
 It states no symmetry and is placed in R0, which puts the pins on the sides
@@ -81,8 +79,8 @@ that crosses the other rail's square must carry no TopVia2 there.
 
 The current of each tap is the sum of the currents in the solve's
 segments that leave its square.
-In the release 1.2 run each rail's five taps add up to the workload's power
-over the 1.2 V supply (98.39 mA), against an even share of 19.68 mA a tap.
+In the release 1.3 run each rail's five taps add up to the workload's power
+over the 1.2 V supply (71.61 mA), against an even share of 14.32 mA a tap.
 
 .. list-table::
    :header-rows: 1
@@ -97,42 +95,42 @@ over the 1.2 V supply (98.39 mA), against an even share of 19.68 mA a tap.
      - 230.88
      - 224.88 to 240.88
      - 204.88 to 220.88
-     - 18.02
-     - 17.48
+     - 13.86
+     - 13.49
    * - 2
      - 692.64
      - 686.64 to 702.64
      - 666.64 to 682.64
-     - 18.76
-     - 18.33
+     - 13.48
+     - 13.24
    * - 3
      - 1,154.40
      - 1,148.40 to 1,164.40
      - 1,128.40 to 1,144.40
-     - 22.35
-     - 22.61
+     - 15.54
+     - 15.65
    * - 4
      - 1,616.16
      - 1,610.16 to 1,626.16
      - 1,590.16 to 1,606.16
-     - 20.42
-     - 20.40
+     - 14.81
+     - 14.73
    * - 5
      - 2,077.92
      - 2,071.92 to 2,087.92
      - 2,051.92 to 2,067.92
-     - 18.83
-     - 19.57
+     - 13.92
+     - 14.50
 
 Every square spans y = 695.08 to 711.08 um.
-The currents are at the peak workload's power of 118.06 mW, and grow with
-it, so the largest tap carries 28.26 mA at 1.25 times that power.
+The currents are at the peak workload's power of 85.93 mW, and grow with
+it, so the largest tap carries 19.57 mA at 1.25 times that power.
 At the block's own bar of 60% of the technology LEF's 10 mA a cut, that tap
-needs at least five TopVia2 cuts.
+needs at least four TopVia2 cuts.
 
 The specification allows 2% of static drop on each rail at 1.25 times the
 workload's power, which is 1.6% at that power.
-With ideal sources at the squares, the block's own drop in the release 1.2
+With ideal sources at the squares, the block's own drop in the release 1.3
 run takes part of it:
 
 .. list-table::
@@ -144,23 +142,23 @@ run takes part of it:
      - Left of the 2% for the chip
      - Worst pin
    * - ``VDD``
-     - 6.32 mV, 0.527%
-     - 7.90 mV, 0.658%
-     - 1.342%, 16.1 mV
-     - a source capture register on the west edge, Metal1 at (14.45,
-       687.47) um
+     - 6.38 mV, 0.532%
+     - 7.98 mV, 0.665%
+     - 1.335%, 16.0 mV
+     - the repeater of the SRAM clock of keyer 4's pair at the mouth of the
+       gap beside it, Metal1 at (1584.72, 340.71) um
    * - ``VSS``
-     - 5.35 mV, 0.446%
-     - 6.69 mV, 0.557%
-     - 1.443%, 17.3 mV
-     - a repair buffer in the channel of keyer 1's pair in the north band,
-       Metal1 at (821.24, 1213.08) um
+     - 3.90 mV, 0.325%
+     - 4.88 mV, 0.407%
+     - 1.593%, 19.1 mV
+     - the ``clk`` leaf buffer of source capture registers on the west
+       edge, Metal1 at (47.70, 729.23) um
 
 The chip's own drop from its supply to the squares adds to the block's drop
 at every cell, so the chip's grid must hold its drop at the ten squares
 within the remainder.
-The electromigration check of the release 1.2 run judged every supply wire
-and via of the block at 1.25 times the workload's current, with 54.3% of the
+The electromigration check of the release 1.3 run judged every supply wire
+and via of the block at 1.25 times the workload's current, with 42.0% of the
 DC limit on a Metal1 rail as its highest share against the bar of 60%.
 The chip's TopVia2 and TopMetal2 are not part of that check.
 
@@ -171,29 +169,42 @@ Clocks and resets
 Every crossing between them passes a two-flop synchronizer or is qualified
 by one, so the chip need not relate their phases.
 
-In the final netlist of the release 1.2 run the ``clk`` tree serves 5,201
+In the final netlist of the release 1.3 run the ``clk`` tree serves 5,219
 registers and the 48 clock pins of the SRAMs.
-It runs from the port through a trunk routed at double width to leaf
-buffers of at most eight sinks, with a clock gate for each keyer's delay
-line and keyer, one for the divide-out and one for the BIST engine.
+It is built by the project's own clock tree stage, as the physical plan
+describes, and runs from the port through a root buffer and a trunk routed
+at double width to leaf buffers of at most eight registers.
+Besides the clock gate of each keyer's delay line and keyer, the one of the
+divide-out and the one of the BIST engine, gates serve the register groups
+that hold in most cycles, as the clock gate section of the specification
+lists, and copies of the gates drive the gated leaves.
+The tree stage balances it to a planned arrival of each region at the slow
+corner, with the channels between the SRAMs 0.20 ns after the centre band,
+as the clock arrival plan of the physical plan specifies.
 The SRAMs' clock pins are fed from a higher net of the tree, so they lead
-the registers of their channel by about 1 ns.
+the registers of their channel.
+On the final extraction at the slow corner every register arrives 0.03 to
+0.27 ns before its planned arrival, and each SRAM's clock pins lead every
+register of its channel by at least 1.37 ns.
 
 From 2196dfc on, every functional input of an SRAM is driven by a register
 of its own delay line, as the delay line section of the specification
 describes, so no path from the settings ends at an SRAM pin.
 The change leaves the ports, the constraints and the form of the views as
 they were, and shows only in the figures of this document.
-Release 1.2 changes only the ECO round, which keeps the clock trunk and
-repairs slew, capacitance and fanout on its own extraction.
-It leaves the ports and the form of the views as release 1.1 had them, and
-the handed constraints differ only in the reference pin of ``clk``.
+Release 1.3 gates the register groups that hold, builds the clock tree in
+its own stage and adds spare cells.
+It leaves the ports, the sources of the constraints and the form of the
+views as release 1.2 had them, and the handed constraints set the port
+delays against new reference pins of both clocks.
+Its clock trees have a higher maximum latency than release 1.2's, and its
+clock ports a lower capacitance.
 
 The ``reg_clk`` tree serves the 62 registers of the register port.
 The timing model gives each clock port its tree's latency as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 The table gives them for a rising clock edge, from the views of the release
-1.2 run:
+1.3 run:
 
 .. list-table::
    :header-rows: 1
@@ -204,15 +215,15 @@ The table gives them for a rising clock edge, from the views of the release
      - Fast, min and max (ns)
      - Port capacitance, slow (pF)
    * - ``clk``
-     - 1.040, 2.438
-     - 0.709, 1.615
-     - 0.508, 1.162
-     - 0.254
+     - 1.040, 2.704
+     - 0.671, 1.665
+     - 0.449, 1.076
+     - 0.046
    * - ``reg_clk``
-     - 0.439, 0.467
-     - 0.288, 0.311
-     - 0.198, 0.218
-     - 0.123
+     - 0.748, 0.870
+     - 0.456, 0.541
+     - 0.293, 0.346
+     - 0.082
 
 The chip's clock tree must take each port as a sink with this latency and
 balance it against the chip's registers that drive or capture the block's
@@ -257,12 +268,11 @@ Port timing
 -----------
 
 The budgets are those of the interface document.
-In the handed constraints of the release 1.2 run each port's delay is set
+In the handed constraints of the release 1.3 run each port's delay is set
 against a register clock pin near the mean clock arrival of the layout
 (``-reference_pin``),
-``g_keyer[2].u_delay_line.u_bist_engine.macro_write_address[4]$_DFF_PN0_/CLK``
-for ``clk`` and ``u_register_port.reg_rdata[6]$_DFFE_PN0P_/CLK`` for
-``reg_clk``.
+``u_compositor.g_keyer[1].u_keyer.key_scale[10]$_DFF_PN0_/CLK`` for ``clk``
+and ``u_register_port.request_pin$_DFF_PN0_/CLK`` for ``reg_clk``.
 Minimum delays are 0 ns, so hold is met against a pin that changes at the
 clock edge.
 
@@ -324,9 +334,12 @@ and ``scan_out[i]`` for chain i.
    * - Chain
      - Clock
      - Registers
-   * - 0 to 6
+   * - 0, 2 and 4
      - ``clk``
-     - 743 each
+     - 745 each
+   * - 1, 3, 5 and 6
+     - ``clk``
+     - 746 each
    * - 7
      - ``reg_clk``
      - 62
@@ -336,11 +349,11 @@ The tester shifts with ``scan_en`` and ``test_mode`` high, both clocks at
 No chain crosses a clock, no chain is inverted and none ends on a
 synchronizer's first stage.
 ``test_mode`` opens every clock gate and takes the resets from the pins.
-A load takes 743 shift cycles, 29.7 us.
+A load takes 746 shift cycles, 29.8 us.
 ``make scan-shift`` shifted a pattern through every chain of the final
-netlist in the release 1.2 run and measured these lengths, and that run's
-sign-off timed the ``shift`` mode with a setup slack of 0.993 ns at the
-slow corner and a hold slack of 0.066 ns at the fast corner.
+netlist in the release 1.3 run and measured these lengths, and that run's
+sign-off timed the ``shift`` mode with a setup slack of 0.457 ns at the
+slow corner and a hold slack of 0.078 ns at the fast corner.
 
 The memory BIST runs March C- on all twelve SRAMs at 140 MHz, with
 ``scan_en`` and ``test_mode`` low and both resets released.
@@ -357,7 +370,7 @@ The memory BIST runs March C- on all twelve SRAMs at 140 MHz, with
 A fall of the enable before done stops the run, and done stays low.
 During a run the output is black and invalid, and register accesses are
 served.
-``make bist-netlist`` ran the BIST on the final netlist of the release 1.2
+``make bist-netlist`` ran the BIST on the final netlist of the release 1.3
 run with every keyer off, as after reset.
 It finished at edge a + 1551 with fail low on the kit's SRAM model, and
 raised fail with a stuck bit in a keyer's pair and in the program pair.
@@ -370,7 +383,7 @@ a whole and density is checked after that fill.
 ``make density`` measures the block's own density per layer on the final
 GDS, over the die and in the kit's windows of 800 um stepped by 400 um, and
 writes it to ``build/reports/density.txt``.
-The table gives the final GDS of the release 1.2 run.
+The table gives the final GDS of the release 1.3 run.
 No layer reaches its maximum in any window, and most lie under the kit's
 minimum, which the chip's fill must bring them to.
 
@@ -383,38 +396,38 @@ minimum, which the chip's fill must bring them to.
      - Maximum
      - Minimum, for the chip's fill
    * - Activ
-     - 34.25%
-     - 35.39%
+     - 33.91%
+     - 34.71%
      - 55% (AFil.g1)
      - 35% (AFil.g)
    * - GatPoly
-     - 22.69%
-     - 26.81%
+     - 22.71%
+     - 26.87%
      - none
      - 15% (GFil.g)
    * - Metal1
-     - 26.92%
-     - 27.89%
+     - 26.55%
+     - 27.39%
      - 60% (M1.k)
      - 35% (M1.j)
    * - Metal2
-     - 18.52%
-     - 18.29%
+     - 18.57%
+     - 18.45%
      - 60% (M2.k)
      - 35% (M2.j)
    * - Metal3
-     - 22.21%
-     - 21.92%
+     - 22.14%
+     - 22.16%
      - 60% (M3.k)
      - 35% (M3.j)
    * - Metal4
-     - 18.25%
-     - 17.76%
+     - 18.34%
+     - 17.98%
      - 60% (M4.k)
      - 35% (M4.j)
    * - Metal5
-     - 20.07%
-     - 20.44%
+     - 20.12%
+     - 20.82%
      - 60% (M5.k)
      - 35% (M5.j)
    * - TopMetal1
@@ -443,7 +456,7 @@ These figures are estimates:
 These were not checked:
 
 * The chip's TopVia2 and TopMetal2, and any dynamic drop.
-* 49,606 segments of the release 1.2 run's solve that lie inside the
+* 39,848 segments of the release 1.3 run's solve that lie inside the
   cells' own supply pins, which the physical plan explains.
 * Scan capture and fault coverage, since the project's check only shifts.
 * The timing model's scan shift and BIST modes, which it does not describe.

@@ -10,6 +10,10 @@ Its release run is ``make signoff`` in a clean clone of 54de502 with an
 empty build folder, at eight threads, which took 100 minutes, ended its
 whole sign-off with ``SIGNOFF PASS donousa_me: 29 passed`` and passed all 15
 steps.
+``signoff run signoff/donousa_me.toml --release`` on the same build, run
+from 20e579b, the commit that records the run, ended with ``SIGNOFF PASS
+donousa_me: 30 passed``, its record check 18 of 18, and the kit's extra DRC
+rules not run over 10,000 cells.
 The first two builds of release 1.3 failed, and the clock tree was then
 balanced to planned arrivals (``runs/clock_arrival_plan.rst``).
 Release 1.2 stays buildable from d9ae064 or any commit up to faafe69.
@@ -190,6 +194,38 @@ The rest is the estimate of the long trunk wires, which reads the east half
 slower than the extraction does (``runs/clock_arrival_plan.rst``).
 On the final extraction the channels still trail the centre band by 0.18
 to 0.27 ns, and the tree stage's stop holds only on its own estimate.
+
+The two endpoints of the earlier misses
+---------------------------------------
+
+``report_checks -format full_clock_expanded`` at the slow corner on the
+release run's final database and its own extraction, with the 5% derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Launch clock
+     - Capture clock
+     - Slack
+   * - ``u_settings.reference[1]`` to keyer 1's ``read_pointer[7]``
+     - 2.807 ns, west trunk, one ``sg13g2_buf_1`` delay, the settings'
+       write gate copy
+     - 2.543 ns, east trunk with one ``sg13g2_buf_1`` delay, the channel's
+       mouth buffer, a ``sg13g2_dlygate4sd1_1`` delay, keyer 1's gate copy
+     - +0.806 ns
+   * - keyer 1's ``write_pointer[0]`` to its ``read_enable_low``
+     - 2.758 ns, west trunk with two ``sg13g2_buf_1`` delays, one before
+       keyer 1's gate copy
+     - 2.535 ns, as the path above
+     - +0.279 ns
+
+Both capture clocks read earlier than their launch clocks in these reports,
+which apply the late derate to the launch clock and the early derate to the
+capture clock over the whole path below the first trunk buffer, where the
+two clocks part.
+The first path's slack, -0.962 ns on the trial build's route, came from a
+weak driver of a long wire, which the ECO round buffers.
 
 First build
 -----------
