@@ -237,6 +237,8 @@ It keeps that value in the database as the property
 ``planned_clock_arrival``, and every later stage reports against it.
 Every region's registers must arrive within 0.10 ns of their planned
 arrival at the slow corner, and the stage stops where they do not.
+In the release run of release 1.3 the stage set the centre band's planned
+arrival to 2.876 ns, and so the channels' to 3.076 ns.
 
 The stage reaches the plan in three steps.
 Each buffer first moves a size towards the mean arrival of the registers at
