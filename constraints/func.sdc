@@ -1,4 +1,4 @@
-set clk_period 7.142
+set clk_period 6.734
 set reg_clk_period 40.0
 
 # clocks

@@ -1,4 +1,5 @@
 set shift_period 40.0
+set core_period 6.734
 
 # clocks, both at the scan shift rate
 create_clock -name clk -period $shift_period [get_ports clk]
@@ -44,13 +45,13 @@ set port_outputs [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
 set_output_delay {*}$reg_clk_outside -max $port_delay $port_outputs
 set_output_delay {*}$reg_clk_outside -min 0.0 $port_outputs
 
-# Bound the register port's crossings to one core period and drop their hold checks, as in functional
-# operation. No scan chain crosses between the clocks.
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Bound the register port's crossings to one functional core period and drop their hold checks, as in
+# functional operation. No scan chain crosses between the clocks.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # hold does not apply across the asynchronous register port clock
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Bound the acknowledge and the read data into reg_clk to one core period, as above.
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # hold does not apply across the asynchronous core clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 

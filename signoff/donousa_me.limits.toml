@@ -15,11 +15,12 @@ ir_drop_pct = 1.6
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# clocks
+# clocks: the core runs at 148.5 MHz, the SDI sample clock of 1080p60, which also covers 1080p59.94 and the
+# specification's 140 MHz; the memory BIST runs at the same clock
 [[timing.clock]]
 name = "clk"
 modes = ["func", "bist"]
-period_ns = 7.142
+period_ns = 6.734
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]

@@ -2,7 +2,7 @@
 
 module reset_xcheck_tb;
 
-    localparam real CLK_PERIOD_NS = 7.142;
+    localparam real CLK_PERIOD_NS = 6.734;
     localparam real REG_CLK_PERIOD_NS = 40.0;
     localparam int ACTIVE_PIXELS = 96;
     localparam int BLANK_PIXELS = 24;
