@@ -896,7 +896,19 @@ estimate_parasitics -placement
 repair_design_with_test_pins
 
 # timing repair, setup first, then hold at the fast corner with a small margin
+# The setup repair strings new buffers into chains that only add delay, nine of them 0.94 ns on a keyer's
+# product path at 6.734 ns. Chains of three or more come out, and setup is repaired again by sizing alone.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
 repair_timing -setup -setup_margin 0.05
+set chained [buffer_chains $before]
+puts "new buffers in chains [llength $chained]"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin 0.05 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 
@@ -999,9 +1011,9 @@ if {[llength $outside]} {
     write_db $out_dir/outside_plan.odb
     error "clock arrival outside the plan: [join $outside {, }]"
 }
-write_db $out_dir/cts.odb
 
 # macro clock lead, late arrivals at the slow corner and early ones at the fast corner
+set short_leads {}
 set report [open $out_dir/macro_clock.txt w]
 puts $report [format "%-24s %-44s %8s %8s %10s %10s" "delay line" "fed from" "lead slow" "lead fast" "hold slow" "hold fast"]
 dict for {delay_line entry} $macro_drivers {
@@ -1025,8 +1037,16 @@ dict for {delay_line entry} $macro_drivers {
     }
     puts $report [format "%-24s %-44s %8.3f %8.3f %10s %10s" $delay_line $feed \
         $lead_slow $lead_fast {*}$holds]
+    if {$lead_slow < $::slow_macro_lead || $lead_fast < $::fast_macro_lead} {
+        lappend short_leads [format "%s %.3f ns slow, %.3f ns fast" $delay_line $lead_slow $lead_fast]
+    }
 }
 close $report
+if {[llength $short_leads]} {
+    write_db $out_dir/outside_plan.odb
+    error "macro clock lead under the plan's: [join $short_leads {, }]"
+}
+write_db $out_dir/cts.odb
 
 # clock arrival at the registers, by clock gate
 proc clock_group {net} {

@@ -505,27 +505,7 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
     # The resizer strings new buffers into chains, each driving only the next, which after routing read
     # 0.11 ns a stage: 28 of them took a settings path 3 ns past its required time. Such chains of three or
     # more come out again, and setup is repaired once more by sizing alone.
-    set chained {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $masters [$inst getName]] || ![string match rebuffer* [$inst getName]]} continue
-        set length 1
-        set cell $inst
-        while 1 {
-            set loads [lmap iterm [[[$cell findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-            if {[llength $loads] != 1} break
-            set cell [[lindex $loads 0] getInst]
-            if {[dict exists $masters [$cell getName]] || ![string match rebuffer* [$cell getName]]} break
-            incr length
-        }
-        if {$length >= 3} {
-            set cell $inst
-            for {set stage 0} {$stage < $length} {incr stage} {
-                lappend chained [$cell getName]
-                set cell [[lindex [lmap iterm [[[$cell findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
-            }
-        }
-    }
-    set chained [lsort -unique $chained]
+    set chained [buffer_chains $masters]
     puts "new buffers in chains [llength $chained]"
     if {[llength $chained]} {
         remove_buffers {*}$chained

@@ -124,6 +124,14 @@ proc clock_region {channels x y} {
 set ::channel_offset 0.20
 set ::arrival_tolerance 0.10
 
+# The hold plan at the fast corner. A channel's registers may trail the centre band's mean by at most 0.15 ns,
+# since that much comes off the hold slack of every path into the channel, and the macros must lead their
+# channel by at least 0.35 ns, which keeps 0.1 ns of hold at every macro input without delay cells. At the slow
+# corner the lead stays at 1.0 ns or more.
+set ::fast_channel_offset_limit 0.15
+set ::fast_macro_lead 0.35
+set ::slow_macro_lead 1.0
+
 proc planned_arrival {region} {
     set property [odb::dbDoubleProperty_find [ord::get_db_block] planned_clock_arrival]
     if {$property eq "NULL"} {
@@ -172,7 +180,8 @@ proc clock_tree_registers {} {
 
 # Earliest, mean and latest arrival of the clock at the registers of each region, gated and free apart, at the
 # slow and fast corners, against the plan. Returns the regions of the clk tree whose registers leave the
-# planned arrival by more than the tolerance at the slow corner.
+# planned arrival by more than the tolerance at the slow corner, and the channels whose mean at the fast corner
+# lies before the centre band's or more than the limit after it.
 proc clock_arrival_report {path} {
     set rows [dict create]
     foreach register [clock_tree_registers] {
@@ -207,6 +216,51 @@ proc clock_arrival_report {path} {
         }
     }
     puts $report "planned arrival tolerance $::arrival_tolerance ns at the slow corner"
+
+    # hold plan at the fast corner
+    set means [dict create]
+    foreach key [dict keys $rows] {
+        lassign $key clock region kind
+        if {$clock eq "clk" && $kind eq "all"} {
+            set fast [lmap pair [dict get $rows $key] {lindex $pair 1}]
+            dict set means $region [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]
+        }
+    }
+    if {![dict exists $means centre]} {
+        error "no registers of clk in the centre band"
+    }
+    set centre [dict get $means centre]
+    dict for {region mean} $means {
+        if {$region eq "centre"} continue
+        set offset [expr {$mean - $centre}]
+        puts $report [format "fast corner: %s trails the centre band by %.3f ns, limit 0 to %.2f ns" $region $offset \
+            $::fast_channel_offset_limit]
+        if {$offset < 0.0 || $offset > $::fast_channel_offset_limit} {
+            lappend outside [format "%s %.3f ns after the centre band at the fast corner" $region $offset]
+        }
+    }
     close $report
     return $outside
+}
+
+# New repair buffers that form chains of three or more, each driving only the next, named by cells that were
+# not in the given dict of instance names.
+proc buffer_chains {before} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $before [$inst getName]] || ![string match rebuffer* [$inst getName]]} continue
+        set chain [list [$inst getName]]
+        set cell $inst
+        while 1 {
+            set loads [lmap iterm [[[$cell findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] != 1} break
+            set cell [[lindex $loads 0] getInst]
+            if {[dict exists $before [$cell getName]] || ![string match rebuffer* [$cell getName]]} break
+            lappend chain [$cell getName]
+        }
+        if {[llength $chain] >= 3} {
+            lappend chained {*}$chain
+        }
+    }
+    return [lsort -unique $chained]
 }
