@@ -340,6 +340,210 @@ extraction at the sign-off limits, repairs what it finds with no margin,
 routes the changed nets again and counts once more on the final
 extraction.
 
+Speed grade of 148.5 MHz
+------------------------
+
+Release 2.0 runs ``clk`` at 148.5 MHz, the sample clock of 1080p60, with a
+period of 6.734 ns in functional operation and in the memory BIST.
+That also serves 1080p59.94 at 148.35 MHz and the specification's
+140 MHz.
+Function, ports, registers, outline, grid and macros are those of release
+1.4, and the latency stays 17 + 2N cycles, 25 at four keyers, so no
+pipeline stage is added.
+Every fix below is retiming within a unit's cycle count, restructured logic,
+placement, sizing or the clock arrival plan.
+Scan shift stays at 40 ns.
+
+Trial of release 1.4's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial build ran release 1.4's flow unchanged on dea9c2f, which holds
+revision 1 in the RTL and the 6.734 ns constraints, through placement and
+the clock tree stage at eight threads.
+``scripts/reports/path_classes.tcl`` groups the endpoints by the unit that
+launches and the unit that captures, with the macros named by their delay
+line, and reads the reset recoveries, the register port crossings and the
+SRAM paths at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS, TNS (slow)
+     - Hold WNS (fast)
+   * - placement, ideal clocks
+     - 41,179
+     - -0.040 ns, -0.040 ns
+     - -0.245 ns, before the tree
+   * - clock tree stage
+     - 43,049
+     - -0.042 ns, -0.042 ns
+     - +0.052 ns
+
+At the clock tree stage one endpoint of 17,342 fails and 112 lie below
++0.30 ns.
+The histogram of setup slack has 1 endpoint below zero, 111 from 0 to
++0.3 ns, 218 from +0.3 to +1.0 ns and 17,012 above.
+The classes below +0.10 ns at the clock tree stage are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launching unit
+     - Capturing unit
+     - Worst slack
+     - Cause
+   * - keyer, ``chroma_key_scale``
+     - keyer, ``fill_c``
+     - -0.042 ns
+     - a chain of nine new buffers, 0.94 ns, from the stage's setup
+       repair, and a ripple carry in the product's final adder
+   * - settings, ``gain``
+     - keyer, ``scaled_key``
+     - +0.044 ns
+     - the gain multiplier's ripple carry
+   * - keyer wait line, blend
+     - next blend's product stage
+     - +0.049 ns
+     - the blend multiplier's ripple carry, 18 of its 38 stages
+   * - settings, ``reference``, ``keyer_on``
+     - delay line read enables and words
+     - +0.060 ns
+     - wire into the channel through the gap beside it
+   * - mix, blend 3
+     - blend 1, divide-out
+     - +0.075 ns
+     - multiplier and divider carries
+
+The capturing register also loses the clock derate on its own branch of the
+tree.
+At 5% on both sides and a common trunk of about 1.3 ns, two registers of the
+centre band lose about 0.16 ns of every period to the derate alone.
+
+The reset and test inputs keep their bounds.
+``rst_n`` reaches the core reset synchronizer with +0.445 ns of its 6.734 ns
+bound and ``test_mbist_enable`` its synchronizer with +0.269 ns, both after
+the 40% input delay of 2.694 ns.
+The core reset's second stage reaches its 5,200 registers in every region
+with +1.850 ns of recovery at the slow corner, and the port reset its
+registers with +0.395 ns of removal at the fast corner.
+
+Register port crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossings between ``reg_clk`` and ``clk`` are bounded to one core
+period, 6.734 ns, in ``func``, ``bist`` and ``shift``.
+The tightest is the qualified write direction from the register port
+through the commit logic into the delay lines' read enables, +0.539 ns at
+the trial's clock tree stage.
+The acknowledge and the read data into ``reg_clk`` have +5.5 ns.
+The request and acknowledge synchronizers keep their two stages, so the
+port's handshake time in core cycles is unchanged and in time it shortens
+by 6%.
+
+SRAM budget and the macro lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro's Liberty sets the floor of the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow corner
+     - Fast corner
+   * - clock to read data
+     - 5.26 to 5.57 ns
+     - 1.91 to 2.03 ns
+   * - setup of address, data and byte mask
+     - -1.27 to -0.20 ns
+     - -0.54 to +0.07 ns
+   * - setup of memory, read and write enables
+     - -0.61 to +0.85 ns
+     - -0.30 to +0.45 ns
+   * - hold of address
+     - 0.31 to 1.38 ns
+     - 0.03 to 0.64 ns
+   * - hold of data and byte mask
+     - 0.50 to 1.20 ns
+     - 0.10 to 0.46 ns
+
+The macros' clock leads the registers of their channel by a lead L.
+A read register in the channel then has a setup slack of
+T + L - 0.2 - 1.05 x 5.57 - setup - wire, about L + 0.38 ns at
+T = 6.734 ns, so the read side needs no lead at this period.
+A write path from a channel register has T - L - 0.2 - clock to output -
+wire - setup, and in the trial the tightest, the BIST engine's read enable,
+had +2.877 ns at L = 1.688 ns, so the write side takes a lead of up to about
+4.5 ns.
+Hold at the macro inputs is the bound that sets the lead.
+At the fast corner the lead is about 0.35 times its slow-corner value, and
+the trial's hold slack at the macro inputs was the fast lead less 0.24 ns
+(+0.192 ns at 0.434 ns).
+
+The plan keeps the slow-corner lead of at least 1.0 ns, and adds a
+fast-corner lead of at least 0.35 ns, which keeps 0.1 ns of hold at every
+macro input with no delay cell.
+In the trial the leads were 1.255 to 1.688 ns at the slow corner and 0.434
+to 0.628 ns at the fast corner, the read paths had +1.634 ns and the macro
+input hold +0.192 ns.
+
+Blend chain
+~~~~~~~~~~~
+
+Each blend takes two cycles.
+Its product stage multiplies the picture below by the inverse key and
+rounds, and its sum stage adds the held fill and clamps.
+The product stage reads the previous blend's output, or the mix for the
+first blend, and a keyer's fill and key through its wait line, so its path
+is a long wire into a multiplier.
+The sum stage is an adder and a clamp, with more than 1.5 ns to spare.
+Retiming work from the product stage into the sum stage is the fix that the
+cycle count allows, and it is held back while the blend classes keep
+positive slack after the clock tree stage.
+
+Fixes
+~~~~~
+
+Each fix is judged at placement or at the clock tree stage before it goes
+into a routed build.
+Booth multipliers (``synth -booth``) were tried first against the ripple
+carries of the multiplier paths, and made placement worse, with setup WNS
+and TNS of -0.096 ns and -0.832 ns against -0.040 ns and -0.040 ns and the
+keyer's gain product the worst class, although the cells fell from 41,179
+to 39,814.
+Synthesis therefore keeps its multipliers.
+
+#. The clock tree stage takes out the chains of three or more new buffers
+   that its setup repair strings, and repairs setup once more by sizing
+   alone, as the ECO round already does.
+#. The clock tree stage holds the tree to a hold plan at the fast corner as
+   well as to the arrival plan at the slow corner.
+   Each channel's mean arrival at the fast corner lies 0 to 0.15 ns after
+   the centre band's, and each pair's lead is at least 1.0 ns at the slow
+   corner and 0.35 ns at the fast corner.
+   The stage stops where the tree leaves either plan.
+#. The clock tree stage estimates the clock wires with a resistance and
+   capacitance fitted to the arrivals of release 1.4's final extraction,
+   as the next section gives.
+#. Placement keeps the settings registers that feed the delay lines on the
+   side of the centre band nearest the channels' gaps, if the paths into the
+   read enables miss after global routing.
+
+No RTL change is planned.
+An RTL change is made only where a report of a later stage calls for it,
+and the record names that report.
+
+Power
+~~~~~
+
+Release 1.4 drew 85.93 mW at the peak workload at 140 MHz.
+Dynamic power scales with the clock, so 148.5 MHz gives about 91 mW, under
+the goal of 106.0 mW.
+Supply electromigration, 42.0% of the limit at 1.25 times that power in
+release 1.4, scales with the current to about 45%, under 60%.
+
 Scan
 ----
 
@@ -496,146 +700,10 @@ their leakage, 0.08 uW at the typical corner by the library's state tables
 with every input low.
 
 
-Revision 1 in metal
-~~~~~~~~~~~~~~~~~~~
-
-Revision 1 (the cancel of a pending commit, and the revision in
-``IDENTITY``) is made on release 1.3's final database with spare cells of
-the ``settings`` group and new wires on Metal1 to Metal3.
-No cell is added, removed, moved or resized, filler included, and the base
-layers stay as drawn.
-``eco/metal_change.tcl`` finds every cell of the change by query, starting
-from the register names that the RTL gives and checking the kind of each
-cell that it reaches, so that it stops if the frozen netlist differs from
-the plan below.
-
-Cancel of a pending commit
-^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-In the frozen netlist the next state of ``u_settings.commit`` is an
-``o21ai_1`` of write data bit 1, a set term and a hold term.
-The set term is a ``nand4_1`` of the low address decode
-(address [3:0] = 0), write data bit 0, the high address decode
-(address [7:4] = 0) and the write access, so it is low for a ``CONTROL``
-write with commit 1.
-The hold term is a ``nand4_1`` of ``commit``, the inverted commit swap,
-the set term and the inverted update-now, and it is low while ``commit``
-holds.
-Revision 1 needs the hold term high for every ``CONTROL`` write, so its
-update-now input takes the inverted ``CONTROL`` write in its place.
-Update-now is itself a ``CONTROL`` write, so nothing else changes.
-The resynthesised netlist of the patched RTL builds the same function from
-an ``o21ai_1`` of the ``CONTROL`` write, a ``nand2_1`` hold term of
-``commit`` and the inverted swap, and a ``nand3_1`` set term.
-
-The low address decode is an ``and2_1`` that already drives eight inputs,
-the library's fanout limit, so the change rebuilds it from the and2's two
-``nor2_1`` inputs.
-Three spare cells make the inverted ``CONTROL`` write:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare cell
-     - Inputs
-     - Output net
-   * - ``spare_settings_nand2_1_1``
-     - the two ``nor2_1`` outputs of address bits [1:0] and [3:2]
-     - ``eco1_address_low_zero_n``
-   * - ``spare_settings_inv_1_0``
-     - ``eco1_address_low_zero_n``
-     - ``eco1_address_low_zero``
-   * - ``spare_settings_nand3_1_0``
-     - ``eco1_address_low_zero``, the high address decode and the
-       buffered write access
-     - ``eco1_control_write_n``
-
-The hold term's update-now pin is cut from its net and joined to
-``eco1_control_write_n``.
-
-Revision in IDENTITY
-^^^^^^^^^^^^^^^^^^^^
-
-Read data bit 4 of ``u_settings`` loads through an ``a22oi_1``.
-Its ``A1`` and ``A2`` inputs are the register's inverted output and the
-inverted read access, so they keep the old value between reads and are
-never both high on a read.
-On a read the register therefore loads the inverse of ``B1`` and ``B2``,
-which are both high when no register drives bit 4.
-``B2`` also carries the read access, so ``B1`` can take the
-``IDENTITY`` decode without a new gate on the access.
-That decode, address = 0x0F, is found where read data bit 14 loads, since
-only ``IDENTITY`` sets bit 14, as the ``nand4_1`` output that is low for
-address 0x0F.
-Its inputs are address bits 2 and 3, the high address decode and the
-decode of address bits [1:0] = 3.
-The spare ``spare_settings_and2_1_0`` takes the old ``B1`` net and that
-decode, and drives ``B1`` on the new net ``eco1_read_zero_4``.
-
-Nets, masks and timing
-^^^^^^^^^^^^^^^^^^^^^^
-
-The change cuts two pins and joins 14, and so touches 14 nets: the four new
-nets, the seven nets that gain or lose an input, and the three tie nets
-that the spare inputs leave.
-Every net that gains an input stays within the library's fanout limit of
-8.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Inputs before
-     - Inputs after
-   * - nor2 output of address bits [1:0]
-     - 3
-     - 4
-   * - nor2 output of address bits [3:2]
-     - 2
-     - 3
-   * - high address decode
-     - 6
-     - 7
-   * - buffered write access
-     - 5
-     - 6
-   * - ``IDENTITY`` decode
-     - 1
-     - 2
-   * - old ``B1`` net of read data bit 4
-     - 1
-     - 1
-
-The net of the inverted update-now keeps one input, the update-now swap.
-Each used spare cell loses its dont_touch mark, and the tie nets keep
-theirs for the spares that remain on them.
-Only these 14 nets are routed again.
-Every other routed net is held as special wires of its own shapes, with
-its guides set aside, so that the router neither rips it up nor crosses it,
-and then gets its own wire and guides back unchanged.
-The script stops if any held wire or guide differs afterwards, if a new
-wire lies above Metal3 or a via above Via2, or if the router leaves a
-marker.
-New wires use Metal1, Via1, Metal2, Via2 and Metal3.
-A rerouted net also loses its old wire, and the buffered write access had
-15.3 um of Metal4 and two Via3 cuts in release 1.3, so Metal4 and Via3
-change too, by that removal alone.
-Metal5, Via4, TopVia1, TopMetal1 and every base layer stay as in release
-1.3.
-
-Every new path is short against its budget.
-In release 1.3 the worst setup slack into ``u_settings.commit`` was
-+4.27 ns at the slow corner, and paths from the register port into the
-core have the full 7.142 ns of their maximum delay.
-The three spare cells stand about 90 um north-east of the commit logic, and
-their wires add a few tenths of a nanosecond.
-Hold at the fast corner gains delay on every path through a spare cell.
-The paths through the nets that gain an input slow down a little, and the
-one path that loses an input, the update-now swap, speeds up by a few
-picoseconds, far from its hold bound.
-``eco/new_paths.tcl`` reports the worst path through each spare output at
-both corners on the final extraction, and the record of release 1.4 gives
-the figures.
+Release 1.4 made revision 1 in metal on release 1.3 with four spare cells of
+the ``settings`` group, as ``runs/release_1_4.rst`` records.
+Release 2.0 carries revision 1 in the RTL, so all 432 spare cells are free
+again.
 
 Power grid
 ----------
