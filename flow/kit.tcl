@@ -37,8 +37,7 @@ proc prepare_timing {} {
 
     # Wire resistance and capacitance come from a fit to the kit's extraction of the routed layout
     # (scripts/correlation), since the platform's values put Metal5 at half its extracted capacitance and
-    # Metal2 and Metal3 at several times their resistance. The clock keeps the platform's estimate, with which
-    # the tree's settings were chosen.
+    # Metal2 and Metal3 at several times their resistance.
     set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1E-10
     set_layer_rc -layer Metal2 -resistance 4.4E-04 -capacitance 1.28E-04
     set_layer_rc -layer Metal3 -resistance 4.4E-04 -capacitance 1.47E-04
@@ -50,7 +49,12 @@ proc prepare_timing {} {
     set_layer_rc -via TopVia1 -resistance 4.0E-03
     set_layer_rc -via TopVia2 -resistance 2.2E-04
     set_wire_rc -signal -resistance 9.4E-04 -capacitance 1.68E-04
-    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+
+    # The clock wires follow a fit of the tree's estimated arrivals to the final extraction of release 1.4,
+    # where the platform's estimate read the registers' clock 0.10 to 0.23 ns late. Capacitance is scaled by
+    # corner as the extraction is.
+    set_wire_rc -clock -corner slow -resistance 2.0E-03 -capacitance 1.344E-04
+    set_wire_rc -clock -corner fast -resistance 2.0E-03 -capacitance 1.056E-04
 }
 
 # Case analysis makes scan_en and test_mode constant, and the resizer leaves constant nets alone. Both are freed
