@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 140 MHz
+     - core clock, 148.5 MHz
    * - ``rst_n``
      - in
      - 1

@@ -350,8 +350,8 @@ That also serves 1080p59.94 at 148.35 MHz and the specification's
 Function, ports, registers, outline, grid and macros are those of release
 1.4, and the latency stays 17 + 2N cycles, 25 at four keyers, so no
 pipeline stage is added.
-Every fix below is retiming within a unit's cycle count, restructured logic,
-placement, sizing or the clock arrival plan.
+A fix may retime logic within a unit's cycle count, restructure logic, or
+change placement, sizing or the clock arrival plan.
 Scan shift stays at 40 ns.
 
 Trial of release 1.4's flow
@@ -421,10 +421,11 @@ tree.
 At 5% on both sides and a common trunk of about 1.3 ns, two registers of the
 centre band lose about 0.16 ns of every period to the derate alone.
 
-The reset and test inputs keep their bounds.
+The reset and test inputs keep their input delay of 40% of the period,
+which is now 2.694 ns.
 ``rst_n`` reaches the core reset synchronizer with +0.445 ns of its 6.734 ns
 bound and ``test_mbist_enable`` its synchronizer with +0.269 ns, both after
-the 40% input delay of 2.694 ns.
+that input delay.
 The core reset's second stage reaches its 5,200 registers in every region
 with +1.850 ns of recovery at the slow corner, and the port reset its
 registers with +0.395 ns of removal at the fast corner.
@@ -446,6 +447,8 @@ SRAM budget and the macro lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The macro's Liberty sets the floor of the grade.
+Each range covers the rising and the falling tables over every slew and
+load.
 
 .. list-table::
    :header-rows: 1
@@ -454,20 +457,26 @@ The macro's Liberty sets the floor of the grade.
      - Slow corner
      - Fast corner
    * - clock to read data
-     - 5.26 to 5.57 ns
-     - 1.91 to 2.03 ns
-   * - setup of address, data and byte mask
-     - -1.27 to -0.20 ns
-     - -0.54 to +0.07 ns
+     - 5.15 to 5.57 ns
+     - 1.87 to 2.03 ns
+   * - setup of address
+     - -1.27 to -0.07 ns
+     - -0.54 to +0.12 ns
+   * - setup of data and byte mask
+     - -1.09 to -0.34 ns
+     - -0.36 to +0.02 ns
    * - setup of memory, read and write enables
-     - -0.61 to +0.85 ns
-     - -0.30 to +0.45 ns
+     - -0.61 to +0.97 ns
+     - -0.30 to +0.51 ns
    * - hold of address
-     - 0.31 to 1.38 ns
-     - 0.03 to 0.64 ns
+     - 0.17 to 1.38 ns
+     - -0.01 to 0.64 ns
    * - hold of data and byte mask
-     - 0.50 to 1.20 ns
-     - 0.10 to 0.46 ns
+     - 0.45 to 1.20 ns
+     - 0.08 to 0.46 ns
+   * - hold of memory, read and write enables
+     - -0.17 to 0.94 ns
+     - -0.14 to 0.49 ns
 
 The macros' clock leads the registers of their channel by a lead L.
 A read register in the channel then has a setup slack of
@@ -520,7 +529,7 @@ Synthesis therefore keeps its multipliers.
    alone, as the ECO round already does.
 #. The clock tree stage holds the tree to a hold plan at the fast corner as
    well as to the arrival plan at the slow corner.
-   Each channel's mean arrival at the fast corner lies 0 to 0.15 ns after
+   Each channel's mean arrival at the fast corner lies 0 to 0.10 ns after
    the centre band's, and each pair's lead is at least 1.0 ns at the slow
    corner and 0.35 ns at the fast corner.
    The stage stops where the tree leaves either plan.

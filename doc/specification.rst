@@ -6,8 +6,10 @@ It selects two backgrounds and a fill and key for each keyer from twelve
 frame-synchronous source buses, delays each selected path for re-entry
 timing, mixes the backgrounds, blends the keyers over the result in series
 and drives 30 bits of video and key at one pixel per cycle.
-The block is one flat level in IHP SG13G2, clocked at 140 MHz, with twelve
+The block is one flat level in IHP SG13G2 with twelve
 RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs.
+It is clocked at 148.5 MHz (6.734 ns), the sample clock of 1080p60, which
+also meets the 140 MHz that the requirements ask for.
 The ports and registers are specified in the interface document, and the
 floorplan, clocking and power grid in the physical plan.
 
@@ -658,7 +660,9 @@ the run sets, and carry random values in blanking.
 
 The workload run is the peak workload from which sign-off takes the
 block's power, averaged over the whole simulation.
-Its line is that of 1080p59.94 at 140 MHz.
+Its line is that of 1080p59.94 at 140 MHz, and the benches run it with the
+clock of 148.5 MHz, so that its active pixels take a larger share of the
+line than 1080p60's 1,920 of 2,200.
 Every source carries a new random pixel on every edge, with the four key
 buses over the full 10-bit range.
 The four keyers are on with unshaped fills, the divide-out is on and every

@@ -124,11 +124,11 @@ proc clock_region {channels x y} {
 set ::channel_offset 0.20
 set ::arrival_tolerance 0.10
 
-# The hold plan at the fast corner. A channel's registers may trail the centre band's mean by at most 0.15 ns,
+# The hold plan at the fast corner. A channel's registers may trail the centre band's mean by at most 0.10 ns,
 # since that much comes off the hold slack of every path into the channel, and the macros must lead their
 # channel by at least 0.35 ns, which keeps 0.1 ns of hold at every macro input without delay cells. At the slow
 # corner the lead stays at 1.0 ns or more.
-set ::fast_channel_offset_limit 0.15
+set ::fast_channel_offset_limit 0.10
 set ::fast_macro_lead 0.35
 set ::slow_macro_lead 1.0
 
