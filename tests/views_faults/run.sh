@@ -94,11 +94,12 @@ plant_faults() {
     fi
 
     # the core clock at 7.5 ns in the functional constraints
+    period=$(python3 -c 'import json; print("%.4f" % json.load(open("design.json"))["clocks"][0]["target_ns"])')
     fault_folder sdc_wrong_period ${top}_func.sdc
     sed -E 's/^(create_clock -name clk -period )[0-9.]+/\17.5000/' "$views/${top}_func.sdc" \
         > "$work/sdc_wrong_period/${top}_func.sdc"
     if grep -q "^create_clock -name clk -period 7.5000" "$work/sdc_wrong_period/${top}_func.sdc"; then
-        check_fault sdc_wrong_period "sdc func" "clk period 7\.5000 ns, constraints give 7\.1420 ns"
+        check_fault sdc_wrong_period "sdc func" "clk period 7\.5000 ns, constraints give ${period/./\\.} ns"
     else
         echo "FAIL sdc_wrong_period: no create_clock of clk to change"
     fi
