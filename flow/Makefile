@@ -81,7 +81,10 @@ endef
 
 POST_PLACE_SCRIPTS := $(ROOT)/flow/kit.tcl $(ROOT)/flow/timing.tcl $(ROOT)/constraints/func.sdc
 
-$(BUILD)/cts/inputs.sha1: $(BUILD)/place/place.odb $(ROOT)/flow/cts.tcl $(POST_PLACE_SCRIPTS) FORCE
+# The clock tree and ECO stages each run an entry script that sources the step files in its own folder.
+CTS_SCRIPTS := $(ROOT)/flow/cts.tcl $(sort $(wildcard $(ROOT)/flow/cts/*.tcl))
+
+$(BUILD)/cts/inputs.sha1: $(BUILD)/place/place.odb $(CTS_SCRIPTS) $(POST_PLACE_SCRIPTS) FORCE
 	$(call hash_inputs,$(THREADS))
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha1
@@ -93,7 +96,9 @@ $(BUILD)/route/inputs.sha1: $(BUILD)/cts/cts.odb $(ROOT)/flow/route.tcl $(POST_P
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha1
 	$(call openroad_stage,$(BUILD)/cts/cts.odb,route)
 
-$(BUILD)/eco/inputs.sha1: $(BUILD)/route/route.odb $(ROOT)/flow/eco.tcl $(POST_PLACE_SCRIPTS) FORCE
+ECO_SCRIPTS := $(ROOT)/flow/eco.tcl $(sort $(wildcard $(ROOT)/flow/eco/*.tcl))
+
+$(BUILD)/eco/inputs.sha1: $(BUILD)/route/route.odb $(ECO_SCRIPTS) $(POST_PLACE_SCRIPTS) FORCE
 	$(call hash_inputs,$(THREADS))
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha1
