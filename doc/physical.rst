@@ -146,11 +146,12 @@ Its taper region is the box of the pin's access points grown by three
 Metal1 pitches on Metal1 and Metal2, with the upper edges rounded up to the
 next line of the routing grid, and one grid line beyond that box on every
 side.
-The trunk check accepts a single-width piece of at most 4 um only inside
-that region, with the pin's box for the access points and a track pitch for
+The trunk check accepts a single-width piece only inside that region, with the pin's box for the access points and a track pitch for
 a grid step, so the region reaches 1.26 um and one track pitch below and to
 the left of the pin, and 1.26 um and two track pitches above and to the
 right.
+Along a buffer's output pin, 2.5 um high, a piece inside the region can be
+about 6 um long.
 
 The macros' clock pins are taken off the tree before it is built and are
 driven afterwards from a higher net of their clock's tree, so that they lead

@@ -138,3 +138,29 @@ Not checked
 * The source read is the public OpenROAD repository. The installed build
   was not compared with it line by line, and its taper geometry is only
   borne out by the release database as above.
+
+Taper length at 6.734 ns
+------------------------
+
+The check also took a piece for a taper only up to 4 um long, a bound that
+the router does not have.
+The tree of release 2.0 drives more of its trunk from ``sg13g2_buf_4`` and
+``sg13g2_buf_2`` cells, whose output pins run 2.5 um along the cell's
+height, and a trunk wire that leaves such a pin upwards on Metal2 stays
+narrow to one grid line past the grown box.
+In the build of 03df491 that left one piece on ``clk_trunk_12``, 0.200 um
+wide on Metal2 from (1092.960, 703.500) to (1092.960, 707.680) um, 4.18 um
+long and wholly inside the region of ``clk_trunk_12_buffer/X``.
+A trial build with another clock wire estimate left one of 5.5 um on
+``clk_trunk_23`` in the same way.
+
+The check now takes the region alone as the bound of a taper.
+Both pieces pass as tapers, and the bad-input test still fails each of its
+five planted cases and passes the piece on the region's edge, on the final
+database of 03df491:
+
+.. code-block:: text
+
+   CLOCK TRUNK BAD INPUTS PASS the clean database passed, each of 5 bad inputs failed and a piece on the edge of
+        a taper region passed
+

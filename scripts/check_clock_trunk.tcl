@@ -221,7 +221,6 @@ if {[catch {
     }
     set tech [[ord::get_db] getTech]
     set dbu [$tech getDbUnitsPerMicron]
-    set taper_length [expr {round(4.0 * $dbu)}]
     set grid_steps [dict create]
 
     set failed_nets {}
@@ -287,13 +286,14 @@ if {[catch {
                 }
 
                 # A taper of the router lies wholly inside the taper region of one pin of its net, on one of the
-                # region's layers. The current through it already has to pass the pin's own width, so a taper is
+                # region's layers. The region bounds its length, which reaches about 6 um along a buffer's output
+                # pin of 2.5 um. The current through it already has to pass the pin's own width, so a taper is
                 # counted, not failed.
                 set level [$layer getRoutingLevel]
                 set tapered 0
                 foreach region $regions {
                     lassign $region low high xlo ylo xhi yhi
-                    if {$length <= $taper_length && $level >= $low && $level <= $high && min($x0, $x1) >= $xlo
+                    if {$level >= $low && $level <= $high && min($x0, $x1) >= $xlo
                             && max($x0, $x1) <= $xhi && min($y0, $y1) >= $ylo && max($y0, $y1) <= $yhi} {
                         set tapered 1
                         break
