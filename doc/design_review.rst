@@ -33,6 +33,13 @@ plan of the change in the physical design document, worked every case of
 the cancel against the swap, update-now and the resets through the planned
 gates, and compared the next state of ``commit`` with the interface
 document in all 24 legal combinations of its inputs.
+Rows DR-41 to DR-50 come from a review of the plan for the 148.5 MHz speed
+grade.
+The review read only the requirements, the interface document and the plan,
+and it worked each case through with the plan's own numbers, checking the
+macro figures against the SRAM Liberty files at the slow and fast corners.
+Its figures are derived, not measured, so each row names the run that must
+confirm it.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +426,222 @@ document in all 24 legal combinations of its inputs.
        for commit 0 with update-now.
      - Both rows are in the interface document.
      - ``+test=settings``.
+   * - DR-41
+     - none
+     - SRAM read path. A capture register in the channel has
+       6.734 + L - 0.2 - 1.05 x 5.57 - setup - wire at the slow corner, which
+       is L + 0.38 ns with the 0.31 ns of setup and wire that the trial shows.
+       At the slow floor of L = 1.0 ns this gives +1.38 ns, and the trial had
+       +1.634 ns at 1.255 ns.
+       At the fast corner the same path keeps about 4.7 ns before setup and
+       wire, and the hold of the read data keeps about +1.20 ns, the +1.830 ns
+       of ideal clocks less the largest fast lead of 0.628 ns.
+     - No change.
+       The read side holds at +0.38 ns without any lead, and the lead only
+       adds to it.
+     - Sign-off setup slack of the macro-to-capture paths at the slow corner
+       in func and bist on the final layout, and their hold at the fast
+       corner.
+       In the release run of release 2.0 the read paths kept +1.611 ns of
+       setup at the slow corner and +1.132 ns of hold at the fast corner on
+       the flow's final extraction.
+   * - DR-42
+     - minor
+     - SRAM write path setup. A write path from a channel register has
+       6.734 - L - 0.2 - clock to output - wire - setup at the slow corner.
+       The trial's tightest, the BIST engine's read enable, had +2.877 ns at
+       L = 1.688 ns, so setup holds for any lead below about 4.56 ns.
+       The plan's macro table reads only the rising tables of the Liberty.
+       The falling tables raise the slow-corner setup of the enables to
+       +0.97 ns (the plan gives +0.85 ns) and of the address to -0.07 ns (the
+       plan gives -0.20 ns), and at the fast corner to +0.51 ns and +0.11 ns.
+       The hold of the enables, up to 0.94 ns slow and 0.49 ns fast, is
+       missing.
+       None of this changes the outcome, because the timer already reads the
+       full tables.
+     - The physical plan's table now covers both edges and gives the hold
+       of the enables.
+       The lead keeps far below the 4.5 ns that the write side allows.
+     - Sign-off setup slack at every macro input at the slow corner in func
+       and bist on the final layout, and the tree stage's macro clock report.
+       In the release run the tightest write path, the BIST engine's read
+       enable, kept +1.999 ns at the slow corner, and the tree stage's
+       largest lead was 1.751 ns.
+   * - DR-43
+     - moderate
+     - Hold at the macro inputs. At the slow corner the hold of address and
+       data is 1.03 to 1.07 ns at a clock slew of 0.25 ns, so a lead of
+       1.0 ns and a clock to output of about 0.47 ns leave about +0.35 ns
+       after the 50 ps uncertainty.
+       At the fast corner the trial's slack is the fast lead less 0.24 ns,
+       +0.11 ns at the floor of 0.35 ns.
+       That floor is held on the tree stage's estimate, but extraction read
+       the regions' means 23 to 106 ps earlier than the estimate while the
+       macro pins hang on a higher net and move less.
+       About 0.04 ns of that shift at the fast corner leaves about +0.07 ns,
+       not the 0.1 ns that the plan claims.
+       The plan also states that no path from the centre band ends at a macro
+       pin, while its placement section leaves write registers that reach
+       the macros through buffers where the placer put them, and its region
+       table lists centre band paths into the macros.
+       Against a centre band register the fast lead is up to 0.15 ns smaller
+       under fix 2, which leaves -0.04 ns before the wire through the gap.
+     - No change to the floor of 0.35 ns.
+       Hold repair at the fast corner covers what extraction takes, and
+       the hold slack at the macro inputs on the final layout is the
+       measure.
+     - Hold at the fast corner at every macro input in func, shift and bist
+       on the final layout, and the macro clock report of the tree, detailed
+       route and final stages.
+       In the release run the tree stage's fast leads were 0.394 to 0.588
+       ns, and the macro inputs kept +0.123 ns of hold at the fast corner
+       on the flow's final extraction.
+   * - DR-44
+     - moderate
+     - Hold across the clock regions at the fast corner. Fix 2 lets a
+       channel's fast mean lie 0 to 0.15 ns after the centre band's, although
+       the plan derives only 0.09 ns at the fast corner from the slow offset
+       of 0.20 ns.
+       The paths from the centre band into the channels have +0.234 ns of
+       hold with ideal clocks, and an offset of 0.15 ns leaves +0.084 ns.
+       The tolerance of 0.10 ns about each region's plan at the slow corner
+       is about 0.045 ns at the fast corner, so an early launch and a late
+       capture leave about -0.006 ns.
+       The trial's +0.052 ns was measured with the offset near 0.09 ns and
+       does not cover the wider window.
+       Paths from the channels into the centre band gain from the offset, and
+       paths within one channel keep about +0.08 ns of their +0.167 ns.
+       The BIST engine of each delay line stands in its channel, so bist mode
+       adds no region crossing.
+     - The fast window of fix 2 is now 0 to 0.10 ns, which keeps +0.134 ns
+       on the paths into the channels before skew and leaves the slow offset
+       of 0.20 ns as it is.
+     - Hold at the fast corner in func and bist on the final layout, with the
+       region crossings listed apart, and the fast-corner means in
+       ``clock_arrival.txt`` of the detailed route and final stages.
+       In the release run the channels trailed the centre band by 0.063 to
+       0.082 ns at the fast corner on the final extraction, and hold kept
+       +0.060 ns in every mode.
+   * - DR-45
+     - none
+     - Reset release across the regions. The core reset's second stage stands
+       in a channel and reaches its 5,200 registers in every region with
+       +1.850 ns of recovery at the slow corner, after the 0.20 ns by which
+       the channel's clock is later than the centre band's.
+       Removal into the centre band gains from the same offset, and registers
+       in other channels share the channel's plan.
+       The port reset keeps +0.395 ns of removal at the fast corner, and its
+       recovery has the 40 ns period of ``reg_clk``.
+       ``rst_n`` reaches the core reset synchronizer with +0.445 ns.
+       The plan gives no removal figure for the core reset at the fast
+       corner.
+     - No change.
+       Recovery keeps +1.850 ns, and removal gains from the channel's later
+       clock.
+     - Recovery at the slow corner and removal at the fast corner for both
+       resets in every mode on the final layout, and the bench run that
+       asserts each reset alone in mid-traffic and makes an access in the
+       first cycle after it ends.
+       In the release run the core reset kept +1.259 ns of recovery on the
+       flow's final extraction, and ``rst_n`` +0.186 ns.
+   * - DR-46
+     - none
+     - Memory BIST at 148.5 MHz. The macros' BIST clock pins, 24 of the 48,
+       take the same lead as the functional ones.
+       The BIST engine's read enable is the tightest write path at +2.877 ns,
+       and the engine's own paths within a channel have +1.226 ns with ideal
+       clocks at 7.142 ns, about +0.82 ns at 6.734 ns.
+       Read data reaches the capture registers as in DR-41, and the macro
+       clock's minimum pulse width of 0.40 ns is far below the half period of
+       3.37 ns.
+       ``test_mbist_enable`` reaches its synchronizer with +0.269 ns after the
+       input delay of 2.694 ns, the thinnest figure of the mode.
+     - No change.
+       The enable is asynchronous and passes two synchronizer stages, so its
+       bound of one period is a margin in itself.
+     - Sign-off setup at the slow corner and hold at the fast corner in bist
+       on the final layout, and the BIST netlist simulation of the final
+       netlist at 6.734 ns, with a core reset in mid-run that leaves done and
+       fail at 0.
+       In the release run ``bist`` setup kept +0.056 ns and hold +0.060 ns,
+       and the BIST netlist simulation ended at edge a + 1551 with fail set
+       only by a stuck bit.
+   * - DR-47
+     - minor
+     - Scan shift with the arrival plan. Shift runs at 40 ns, so setup keeps
+       more than 33 ns.
+       Chains 0 to 6 cut the core into slices from west to east, so each
+       chain passes between the centre band and the channels of its slice.
+       A hop is a register's output into the next scan input with no logic.
+       At the fast corner the flip-flop's clock to output is about 0.20 ns
+       and its scan input hold about -0.09 ns, so a hop within one region
+       keeps about +0.24 ns after the 50 ps uncertainty.
+       A hop from the centre band into a channel also loses up to 0.15 ns of
+       offset under fix 2 and 0.09 ns of spread, which leaves about 0 ns on a
+       short hop.
+       The plan gives no hold figure for shift.
+     - The fast window of DR-44 takes 0.05 ns off the offset, and hold
+       repair in the shift mode may delay the scan inputs of the hops into
+       the channels, which no functional path uses.
+     - Hold at the fast corner in shift on the final layout, and the scan
+       shift simulation of the final netlist through every chain.
+       In the release run ``shift`` hold kept +0.060 ns, and the scan shift
+       simulation passed every chain.
+   * - DR-48
+     - none
+     - Register port crossings. The crossings between ``reg_clk`` and ``clk``
+       are bounded to 6.734 ns in func, bist and shift.
+       The tightest, the qualified write from the register port through the
+       commit logic into the delay lines' read enables, had +0.539 ns at the
+       trial's clock tree stage, and the acknowledge and read data into
+       ``reg_clk`` have +5.5 ns.
+       The request and acknowledge synchronizers keep two stages, so a
+       transfer still completes within 12 ``reg_clk`` cycles and the
+       handshake is 6% shorter in time.
+       In shift the core period is 40 ns, so the bound there is stricter
+       than the clock needs.
+     - No change.
+       The write direction crosses the gap like the settings' paths into the
+       read enables, so the route stage's setup margin of 0.25 ns covers it.
+     - The sign-off clock-domain crossing check and the crossings' bounds in
+       func, bist and shift on the final layout, and the bench run with
+       register accesses during traffic and during a BIST run.
+       In the release run the register port's write into keyer 1's read
+       pointer kept +0.454 ns on the flow's final extraction, and
+       ``crossings`` passed.
+   * - DR-49
+     - moderate
+     - Power at 148.5 MHz. Release 1.4's 85.93 mW at the peak workload,
+       scaled by 148.5/140, gives 91.15 mW, 14% under the goal of 106.0 mW.
+       The plan's own supply section records a peak workload of 116.46 mW in
+       the release run, which scales to 123.5 mW and misses the goal by
+       17.5 mW.
+       The plan does not say which figure the grade starts from.
+       Linear scaling also assumes that the sustained run keeps active video
+       in 89% of cycles at 148.5 MHz, while 1080p59.94 in real time fills
+       only 84% of them.
+     - The plan scales from release 1.4's 85.93 mW at the peak workload.
+       The supply section's 116.46 mW is release 1.0's, at a workload that
+       later releases replaced.
+     - The power report at the peak workload from the bench's sustained run
+       at 6.734 ns on the final layout.
+       The release run drew 90.64 mW at the peak workload.
+   * - DR-50
+     - minor
+     - Supply electromigration and drop at 1.25 times peak. Scaled with the
+       current, release 1.4's 42.0% becomes 44.6%.
+       Release 1.0's 52.5% on the ``VDD`` Metal1 rail beside tap 1
+       becomes 55.7%, and the 53.6% of the third sign-off run's workload
+       becomes 56.9%, so the margin under 60% is about 3 points and not 15.
+       The largest segment inside a cell's supply pin, 0.173 mA, would reach
+       92% of the Metal1 limit at the pin's width of 0.25 um, although the
+       requirement judges every power wire.
+       The plan gives no static drop to scale against the 2% per rail, and
+       the drop grows by about 6% with the current.
+     - No change to the check, which takes the release run's currents.
+       The segments inside cells' supply pins stay unjudged, as the
+       physical plan gives.
+     - The electromigration check and the static IR report of each rail at
+       1.25 times the peak workload at 148.5 MHz on the final layout.
+       In the release run electromigration reached 47.3% and the static
+       drop 0.420% on ``VDD``.

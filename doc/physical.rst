@@ -260,10 +260,14 @@ arrival of each region, gated and free registers apart, at the slow and the
 fast corner.
 The detailed route and the final stage write the same report on extracted
 parasitics.
-On the trial build of ``runs/clock_arrival_plan.rst`` the extraction read
-each region's mean 23 to 106 ps earlier than the tree stage's estimate, the
-channels of keyers 3 and 4 most, since the estimate's one clock wire
-resistance suits the west half of the trunk better than the east.
+The tree stage estimates clock wires with 2.0 ohm/um and 0.1344 fF/um at
+the slow corner and 0.1056 fF/um at the fast corner, fitted to the final
+extraction of release 1.4's layout, on whose tree it met every region's
+mean within 0.040 ns at both corners.
+On the tree of release 2.0 the final extraction read the means within
+0.032 ns of the estimate at the fast corner, and 0.043 to 0.118 ns later at
+the slow corner, where the trunk's double-width nets carry more capacitance
+than the one clock wire model gives.
 
 A delay cell, a chain of gate copies and the cell it feeds stand at one
 place, and their net is a trunk net at double width.
@@ -536,7 +540,7 @@ Synthesis therefore keeps its multipliers.
    The stage stops where the tree leaves either plan.
 #. The clock tree stage estimates the clock wires with a resistance and
    capacitance fitted to the arrivals of release 1.4's final extraction,
-   as the next section gives.
+   as the clock arrival plan gives.
 #. Placement keeps the settings registers that feed the delay lines on the
    side of the centre band nearest the channels' gaps, if the paths into the
    read enables miss after global routing.
@@ -544,6 +548,8 @@ Synthesis therefore keeps its multipliers.
 No RTL change is planned.
 An RTL change is made only where a report of a later stage calls for it,
 and the record names that report.
+The release run of release 2.0 met the period with the first three fixes
+and no RTL change, and ``runs/release_2_0.rst`` gives each fix's effect.
 
 Power
 ~~~~~
@@ -553,6 +559,8 @@ Dynamic power scales with the clock, so 148.5 MHz gives about 91 mW, under
 the goal of 106.0 mW.
 Supply electromigration, 42.0% of the limit at 1.25 times that power in
 release 1.4, scales with the current to about 45%, under 60%.
+The release run of release 2.0 drew 90.64 mW and reached 47.3% of the
+limit on a Metal1 rail.
 
 Scan
 ----
@@ -772,12 +780,12 @@ A segment from one shape of the grid to another is judged at the narrower
 of the two, and the SRAMs' Metal4 supply pins are judged as wires.
 ``make electromigration`` runs the check, and ``make reports`` writes its
 table by rail, layer and via type to ``build/reports/electromigration.txt``.
-In the release run, a clean build of 6edb793 at the peak workload of
-116.46 mW, the highest share was 52.5% on a ``VDD`` Metal1 rail beside the
-via stack of tap 1, and every other layer stayed under 18%.
-At the third sign-off run's workload, with active video in 45% of the
-cycles, the same grid had reached 53.6%, and at the peak workload the pitch
-of a twentieth of W still leaves the rails under the bar.
+In the release run of release 2.0, at the peak workload of 90.64 mW, the
+highest share was 47.3% on a ``VSS`` Metal1 rail beside the via stack of
+tap 1, 46.2% on the ``VDD`` rail beside it, and no via reached 15%.
+In release 1.0's release run, at a workload of 116.46 mW, the same grid had
+reached 52.5%, so the pitch of a twentieth of W leaves the rails under the
+bar with room.
 
 Segments with an end only inside a standard cell's own supply pin are
 counted and not judged, because they belong to the library.
@@ -785,10 +793,10 @@ Such a segment lies on the cell's rail inside the cell's own layout, which
 the library characterises and draws.
 It appears in the solve only because the drop solver's mesh joins the
 grid's rail through the pin shapes that overlap it.
-The release run had 49,233 such segments.
-The largest carried 0.173 mA at the peak workload's current, inside the
-``VSS`` pin of a ``buf_1`` repair buffer, 0.25 um wide, 9 um west of the
-edge of tap 1's ``VSS`` strap.
-As a wire of the pin's width it would reach 86.7% of the Metal1 limit at
+The release run of release 2.0 had 41,716 such segments.
+The largest carried 0.1248 mA at the peak workload's current, between a
+``sg13g2_fill_2`` and a scan flop on the ``VDD`` rail, 0.26 um wide, 30 um
+south of tap 1's source.
+As a wire of the pin's width it would reach 60.0% of the Metal1 limit at
 1.25 times, although the metal there is the rail and the pin together.
 The report gives the largest segment of each rail with its cells.

@@ -287,3 +287,57 @@ The record of each run that decided something is named in the last column.
      - 0
      - 697,463
      - Release 1.4
+   * - Trial of release 1.4's flow at 6.734 ns, build of dea9c2f
+     - global route, stopped in detailed routing
+     - -0.054
+     -
+     -
+     - 0
+     -
+     -
+     - Release 2.0
+   * - Booth multipliers in synthesis, trial build of dea9c2f
+     - placement
+     - -0.096
+     - -0.832
+     -
+     -
+     -
+     - 651,214
+     - Release 2.0
+   * - Build A of 584d87f, chains out and fast hold plan
+     - global route, stopped in detailed routing
+     - -0.063
+     - -0.066
+     - +0.054
+     - 0
+     -
+     - 700,741
+     - Release 2.0
+   * - Build B of 03df491, with the fitted clock wire estimate
+     - whole sign-off, 90.64 mW
+     - +0.056
+     - 0.000
+     - +0.060
+     - 0
+     - 0
+     - 702,305
+     - Release 2.0
+   * - Trial of 7359be8 with a larger slow-corner clock wire capacitance
+     - detailed route
+     - -0.317
+     - -2.758
+     - +0.007
+     - 0
+     -
+     - 701,449
+     - Release 2.0
+   * - Release run of release 2.0, clean build of 4a72fe4
+     - whole sign-off, recorded, 90.64 mW
+     - +0.056
+     - 0.000
+     - +0.060
+     - 0
+     - 0
+     - 702,305
+     - Release 2.0
