@@ -4,27 +4,25 @@ Donousa-ME hand-off views
 The block is handed to chip integration as its final layout together with
 the views that the chip's flow reads: an abstract, the netlist, parasitics,
 a timing model for each corner and the constraints of each mode.
-The views handed over are those of release 1.4, which is release 1.3's
-layout with revision 1 made in metal.
-``make eco1`` makes its final database (``build/eco1/final/final.odb``)
-with ``eco/metal_change.sh`` from release 1.3's, and then runs the flow's
-own GDS and view rules with ``BUILD=build/eco1``.
-Every view comes from that database, and none is kept in the repository.
-Release 1.3's layout and views stay in ``build/final`` and ``build/views``.
+The views handed over are those of release 2.0, which runs ``clk`` at
+148.5 MHz and carries revision 1 in its RTL.
+``make -C flow all`` builds the final layout in ``build/final`` and the
+views in ``build/views``, and ``make signoff`` runs the same build before it
+signs them off.
+No view is kept in the repository.
 
-The abstract of release 1.4 equals release 1.3's byte for byte, which
-``make check-lef`` checks, so a chip floorplanned with release 1.3 takes
-release 1.4 unchanged.
-The netlist, the parasitics, the timing models and the constraints differ
-because of the change.
-The netlist joins four spare cells of the ``settings`` group and moves two
-pins of release 1.3's cells to new nets, and the parasitics are extracted
-afresh from the changed layout.
-The timing models differ from release 1.3's only in the clock-to-output
-arcs of ``scan_out[2]`` and ``scan_out[6]``, by less than a picosecond.
-The constraints are written from the same sources, but their ``clk``
-delays are referenced to another register clock pin, since the pin near
-the mean clock arrival is picked again on the changed layout.
+Release 2.0 is synthesized, placed and routed afresh by the normal flow,
+and every view is written from its own layout.
+Release 1.4, built from commit da582ea, was revision 1 made in metal on
+release 1.3's layout.
+The ports, the outline and the supply grid of release 2.0 are those of
+release 1.4.
+Its abstract, measured in the release run of release 2.0, has the size,
+obstructions, pin count and supply straps that release 1.4's had, and each
+group of signal pins spans the same edge, layer and range.
+The two abstracts were not compared file against file, so the chip must
+read the new abstract, together with the new netlist, parasitics, timing
+models and constraints.
 
 Views
 -----
@@ -36,31 +34,29 @@ Views
      - File
      - Made by
    * - layout
-     - ``build/eco1/final/donousa_me.gds``
-     - ``make eco1``, by ``eco/metal_change.sh``
+     - ``build/final/donousa_me.gds``
+     - ``make -C flow final``, streamed from the final DEF with the kit's
+       layouts
    * - abstract
-     - ``build/eco1/views/donousa_me.lef``
-     - ``make eco1``
+     - ``build/views/donousa_me.lef``
+     - ``make -C flow views``
    * - netlist
-     - ``build/eco1/views/donousa_me.v``
-     - ``make eco1``
+     - ``build/views/donousa_me.v``
+     - ``make -C flow views``
    * - parasitics
-     - ``build/eco1/views/donousa_me_slow.spef``, ``_typ.spef``,
-       ``_fast.spef``
-     - ``make eco1``, copied from the final stage's extraction
+     - ``build/views/donousa_me_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - ``make -C flow views``, copied from the final stage's extraction
    * - timing model
-     - ``build/eco1/views/donousa_me_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - ``make eco1``
+     - ``build/views/donousa_me_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``make -C flow views``
    * - constraints
-     - ``build/eco1/views/donousa_me_func.sdc``, ``_shift.sdc``,
-       ``_bist.sdc``
-     - ``make eco1``
+     - ``build/views/donousa_me_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - ``make -C flow views``
 
-``make eco1`` needs release 1.3's final database, which ``make -C flow``
-builds, and makes the layout and the views of release 1.4 together.
-The change is made again when release 1.3's final database, the patched
-copy's netlist or a file of ``eco/`` changes in content, and the views when
-the change's final database, ``flow/views.tcl`` or a constraints file does.
+The views are written from the final database, ``build/final/final.odb``,
+by ``flow/views.tcl``.
+They are made again when that database, ``flow/views.tcl`` or a
+constraints file changes in content.
 Each timing model and each constraints file is written by an OpenROAD
 session of its own, which leaves its log in the views folder.
 
@@ -109,7 +105,7 @@ Modes
      - Pins held
    * - ``func``
      - ``constraints/func.sdc``
-     - 7.142 ns
+     - 6.734 ns
      - 40 ns
      - ``scan_en`` and ``test_mode`` low
    * - ``shift``
@@ -119,7 +115,7 @@ Modes
      - ``scan_en`` and ``test_mode`` high
    * - ``bist``
      - ``constraints/func.sdc``, then ``constraints/bist.sdc``
-     - 7.142 ns
+     - 6.734 ns
      - 40 ns
      - as in ``func``, and ``test_mbist_enable`` high
 
@@ -128,13 +124,14 @@ loaded and both clocks propagated.
 The port budgets of the interface document are referenced to a register
 clock pin near the mean clock arrival of the layout (``-reference_pin``),
 so the files apply to the block's own netlist and parasitics.
+The pin is picked again on every layout.
 
 Timing model
 ------------
 
 The model is written by OpenSTA's ``write_timing_model`` from the routed
 database, the corner's parasitics and ``constraints/func.sdc``, so it
-describes functional operation.
+describes functional operation at 148.5 MHz.
 Scan shift and BIST are timed at the chip level on the netlist, its
 parasitics and the constraints of their mode.
 
@@ -197,13 +194,12 @@ The chip feeds each rail from its TopMetal2 straps at five taps on the
 block's horizontal centreline, at x = (i + 0.5) W/5 for a die width W, as
 the physical plan specifies.
 
-Figures of the current views
-----------------------------
+Figures of the views
+--------------------
 
-The figures below were read from ``build/eco1/views`` as the release run
-of release 1.4 built them.
-That run is ``make signoff`` from an empty build folder in a clean clone of
-commit da582ea.
+The figures below were read from ``build/views`` as the release run of
+release 2.0 built them.
+That run is ``make signoff``, which built every stage from synthesis on.
 
 .. list-table::
    :header-rows: 1
@@ -212,67 +208,74 @@ commit da582ea.
      - Value
      - File
    * - abstract size
-     - 2,308.8 x 1,406.16 um, as the die in
-       ``build/eco1/final/final.def``
+     - 2,308.8 x 1,406.16 um, as the die in ``build/final/final.def``
+     - ``donousa_me.lef``
+   * - pins
+     - 379, ``VDD`` and ``VSS`` included
      - ``donousa_me.lef``
    * - obstructions
-     - Metal1 to TopMetal1, from y = 0 to 1,402.6 um
+     - Metal1 to TopMetal1, from y = 0 to 1,402.6 um across the width
      - ``donousa_me.lef``
    * - signal pins
      - Metal3 on the west and east edges, Metal2 on the south edge
      - ``donousa_me.lef``
    * - ``clk`` tree latency, min and max, rising edge
-     - 1.040 and 2.704 ns slow, 0.671 and 1.665 ns typical, 0.449 and
-       1.076 ns fast
+     - 1.037 and 2.822 ns slow, 0.668 and 1.734 ns typical, 0.446 and
+       1.099 ns fast
      - ``donousa_me_*.lib``
    * - ``reg_clk`` tree latency, min and max, rising edge
-     - 0.748 and 0.870 ns slow, 0.456 and 0.541 ns typical, 0.293 and
-       0.346 ns fast
+     - 0.679 and 0.841 ns slow, 0.414 and 0.520 ns typical, 0.262 and
+       0.335 ns fast
      - ``donousa_me_*.lib``
-   * - setup and hold of the 276 source inputs at the slow corner
-     - setup -1.615 to -0.543 ns, hold 0.967 to 1.787 ns
+   * - setup and hold of the 276 source inputs at the slow corner, rising
+       and falling data
+     - setup -1.972 to -0.764 ns, hold 1.037 to 2.135 ns
      - ``donousa_me_slow.lib``
+   * - period of ``clk``
+     - 6.734 ns in ``func`` and ``bist``, 40 ns in ``shift``
+     - ``donousa_me_*.sdc``
 
-The whole sign-off of release 1.4 in that run, with
-``signoff/donousa_me_eco1.toml``, ended with
-``SIGNOFF PASS donousa_me_eco1: 30 passed`` on the changed layout.
-It met setup and recovery with a worst slack of 0.168 ns at the slow corner
-and hold with a worst slack of 0.078 ns at the fast corner.
+The whole sign-off of release 2.0 in that run, with
+``signoff/donousa_me.toml``, ended with ``SIGNOFF PASS donousa_me: 28
+passed``.
+It met setup and recovery with a worst slack of 0.056 ns at the slow corner
+and hold with a worst slack of 0.060 ns at the fast corner.
 No pin was over the slew, capacitance or fanout limits in any mode or
-corner, and the worst slew was 0.577 ns against 0.595 ns at the slow
-corner, at ``A_DIN[26]`` of the lower SRAM of keyer 2's pair.
-These views therefore come from a signed-off layout.
-In the same run the views check passed its 27 checks on them, and
-``make check-lef`` found their abstract equal to release 1.3's, with 379
-pins, and failed a copy with the ``clk`` pin moved by 10 nm.
-``make signoff`` runs the views fault script on release 1.3's views and
-not on release 1.4's.
-In release 1.3's release run, of commit 54de502, its eight planted faults
-failed the check in each of the 10 ways that the script expects.
+corner, and the worst slew was 0.59 ns against a limit of 0.5952 ns at the
+slow corner, at ``A_DIN[8]`` of ``g_keyer[0].u_delay_line.u_ram_high``, the
+SRAM of keyer 1's pair that holds words 256 to 511.
+In the same run ``make check-views`` passed its 27 checks on them.
+The views fault script plants eight faults, which must fail the check in
+10 expected ways.
+Nine of them did, and the clean views passed.
+The tenth, ``sdc_wrong_period``, failed the check as it must, on
+``clk period 7.5000 ns, constraints give 6.7340 ns``, but the script still
+expects the message with release 1.4's period of 7.1420 ns, so the fault
+script failed.
+Of the project's other checks in that run, the clock trunk check failed on
+one trunk net, as the integration notes give, and its fault script failed
+with it, since that script's clean run is the same check.
+Three of the 15 steps of ``make signoff`` therefore failed, and the views
+come from a layout that passed the sign-off command but is not signed off
+until the trunk check and both fault scripts pass.
 
 Rebuilding and checking
 -----------------------
 
-Release 1.4's layout and views are rebuilt with::
+The layout and the views are rebuilt with::
 
-    make eco1
+    make -C flow all
 
 and checked with::
 
-    python3 scripts/check_views.py build/eco1/views --def build/eco1/final/final.def
-    make check-lef VIEWS_DIR=build/eco1/views
+    make check-views
+    make check-views-faults
 
-Without ``VIEWS_DIR``, ``make check-lef`` compares release 1.3's abstract
-with itself and passes whatever release 1.4 holds.
-The LEF check compares the abstract with ``build/views/donousa_me.lef``
-byte for byte and prints ``LEF PASS`` or ``LEF FAIL``.
-Release 1.3's views are rebuilt with ``make -C flow views`` and checked by
-``python3 scripts/check_views.py`` and ``tests/views_faults/run.sh``
-without arguments.
-
-The views check reads the views folder that it is given and the die area
-in the DEF, and prints a line for each check and a last line
-``VIEWS PASS`` or ``VIEWS FAIL``.
+``make check-views`` runs ``scripts/check_views.py`` on ``build/views``
+with the die area of ``build/final/final.def``, and ``VIEWS_DIR`` and
+``FINAL_DIR`` point it at another build.
+It prints a line for each check and a last line ``VIEWS PASS`` or
+``VIEWS FAIL``.
 It requires every file, the same ports with the same directions in the
 abstract, the netlist, each model and each parasitics file, ``VDD`` and
 ``VSS`` on TopMetal1 alone, nothing on TopMetal2, and the size of the die.
@@ -287,26 +290,27 @@ The check rejects a ``source``, ``proc``, ``load``, ``package`` or
 the file in a fresh OpenSTA session with the kit's typical Liberty and the
 block's netlist, where any warning or error, new command or clock other than
 ``clk`` and ``reg_clk`` fails it.
-The fault script plants the slow model under the fast model's name, a fast
-model written with the slow delays, an abstract without one pin, a
-constraints file with a wrong period, a cut model, a constraints file that
-sources the sign-off command's helper, one that calls that helper without
-sourcing it and one with a false path to a pin that does not exist.
-It passes only if the check fails each of them for that reason and passes
-the clean views.
+
+``make check-views-faults`` runs ``tests/views_faults/run.sh`` on the same
+views.
+It plants the slow model under the fast model's name, a fast model written
+with the slow delays, an abstract without one pin, a constraints file with
+a wrong period, a cut model, a constraints file that sources the sign-off
+command's helper, one that calls that helper without sourcing it and one
+with a false path to a pin that does not exist.
+It passes only if the check fails each of them for the expected reason and
+passes the clean views.
 
 Density
 -------
 
 The block carries no fill, and density is judged after the chip's fill.
-``make density`` reads the final GDS and reports the density of Activ,
-GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 over the die and in the
-kit's windows of 800 um stepped by 400 um, against the kit's maximum and,
-for information, its minimum, which the chip's fill is left to meet.
+``make density`` reads ``build/final/donousa_me.gds`` and writes the
+density of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 over
+the die and in the kit's windows of 800 um stepped by 400 um to
+``build/reports/density.txt``, against the kit's maximum and, for
+information, its minimum, which the chip's fill is left to meet.
 The rule values are read from the kit's technology files at run time.
-For release 1.4 it runs with ``FINAL_DIR=build/eco1/final`` and
-``REPORTS=build/eco1/reports`` and writes
-``build/eco1/reports/density.txt``.
 It fails when a layer or window is above its maximum, a layer other than
 TopMetal2 is empty, or an input cannot be read, which
 ``make check-density-faults`` shows on planted layouts.
@@ -316,10 +320,9 @@ Power, IR drop and electromigration reports
 
 The chip is handed the supply results at the peak workload as text
 reports.
-For release 1.4, ``make signoff`` runs ``make reports`` with
-``SIGNOFF_DIR=build/signoff/eco1``, ``FINAL_DIR=build/eco1/final`` and
-``REPORTS=build/eco1/reports``, so the reports in ``build/eco1/reports``
-come from the change's whole sign-off run and its final database.
+``make reports`` writes them to ``build/reports`` from the whole sign-off
+run in ``build/signoff/full`` and the final database, and ``make signoff``
+runs it after that sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -340,6 +343,7 @@ come from the change's whole sign-off run and its final database.
      - power of the same run by design unit and by register group, with
        the groups whose registers hold
 
+The power is that of the workload at 148.5 MHz.
 The electromigration report is written by the check itself and ends on the
 check's verdict line, so the two cannot disagree.
 It is written when the check fails as well, and ``make reports`` then

@@ -8,33 +8,38 @@ The views and their files are described in the hand-off views document.
 This document gives what the chip's floorplan, supply, clocks, timing and
 test must provide for the block.
 
-The block handed over is release 1.4, which is release 1.3's layout with
-revision 1 made in metal.
-Its abstract, supply pins, clock tree and port budgets are those of release
-1.3, so the chip's floorplan, supply and clocks need no change for it.
+The block handed over is release 2.0.
+It runs ``clk`` at 148.5 MHz, with a period of 6.734 ns in functional
+operation and in the memory BIST, and carries revision 1 in its RTL.
+Its ports, registers, latency, outline, supply grid and SRAMs are those of
+release 1.4, which was built from commit da582ea as revision 1 made in
+metal on release 1.3's layout.
+Release 2.0 is a new layout, so the chip must take its abstract, timing
+models and constraints afresh, clock the block at 148.5 MHz and make its
+scan patterns on the new netlist.
 What software sees of revision 1 is given under Register port.
 
-Figures name the run that made them.
-They come from the release run of release 1.4, ``make signoff`` from an
-empty build folder in a clean clone of commit da582ea, which signed off
-release 1.3 and then release 1.4, each with its whole sign-off at the peak
-workload.
-The figures are those that the change's ``make reports`` writes to
-``build/eco1/reports``, those of the views in ``build/eco1/views`` and
-those of the project's own checks on the change's layout.
-Release 1.4's whole sign-off ended with ``SIGNOFF PASS``, 30 checks passed.
-A figure that this run does not give is named with the release run of
-release 1.3, ``make signoff`` in a clean clone of commit 54de502.
+Figures come from the release run of release 2.0, ``make signoff``, which
+built the block from synthesis on, ran the whole sign-off at the peak
+workload and ran the project's own checks on the final layout.
+They are those of ``build/reports``, of the views in ``build/views`` and of
+those checks.
+The whole sign-off of release 2.0 ended with ``SIGNOFF PASS``, 28 checks
+passed.
+Of the project's own checks, the clock trunk check failed on one net, as
+Clocks and resets describes, so release 2.0 is not yet signed off.
 
 Placement
 ---------
 
-The abstract of release 1.4's release run equals release 1.3's byte for
-byte.
-It is the macro ``donousa_me`` of class ``BLOCK``, 2,308.8 um wide and
-1,406.16 um high, with its origin at the lower left corner.
+The abstract of release 2.0 is the macro ``donousa_me`` of class ``BLOCK``,
+2,308.8 um wide and 1,406.16 um high, with its origin at the lower left
+corner.
 It states no symmetry and is placed in R0, which puts the pins on the sides
 below and the supply taps where the supply section gives them.
+Each group of pins spans the same edge, layer and range as in release 1.4.
+Single pins were not compared with release 1.4's, so the chip takes their
+positions from the new abstract.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +79,11 @@ TopMetal1 straps, described in the physical plan.
 Its ``VDD`` and ``VSS`` pins are the TopMetal1 straps, 16 um wide, in pairs
 every twentieth of the block's width (115.44 um), with ``VSS`` to the west
 of ``VDD`` and 4 um between them.
-The abstract also lists two 16 um squares of ``VDD`` on TopMetal1 at
-x = 1,551.64 um, which are not tap sites.
+The abstract holds 20 ``VSS`` straps and 19 ``VDD`` straps, since the
+easternmost ``VSS`` strap, at x = 2,282.8 um, has no ``VDD`` strap beside
+it.
+It also lists two 16 um squares of ``VDD`` on TopMetal1 at x = 1,551.64 um,
+which are not tap sites.
 
 The chip feeds each rail at five taps on the horizontal centreline,
 y = 703.08 um, at the sites x = (i + 0.5) W/5 for i = 0 to 4 and the width
@@ -88,11 +96,36 @@ These ten squares are the only sources of the sign-off drop solve.
 The two squares of a site lie 4 um apart at the same height, so a strap
 that crosses the other rail's square must carry no TopVia2 there.
 
+The block draws 90.64 mW at the peak workload at 148.5 MHz, against the
+goal of 106.0 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+     - At 1.25 times (mW)
+   * - clock network
+     - 10.61
+     - 13.27
+   * - SRAMs
+     - 24.33
+     - 30.41
+   * - sequential logic
+     - 39.69
+     - 49.61
+   * - combinational logic
+     - 16.01
+     - 20.02
+   * - total
+     - 90.64
+     - 113.30
+
 The current of each tap is the sum of the currents in the solve's
 segments that leave its square.
-In the release run of release 1.4 each rail's five taps add up to the
-workload's power over the 1.2 V supply (71.61 mA), against an even share of
-14.32 mA a tap.
+In the release run of release 2.0 each rail's five taps add up to the
+workload's power over the 1.2 V supply (75.54 mA), against an even share of
+15.11 mA a tap.
 
 .. list-table::
    :header-rows: 1
@@ -107,43 +140,43 @@ workload's power over the 1.2 V supply (71.61 mA), against an even share of
      - 230.88
      - 224.88 to 240.88
      - 204.88 to 220.88
-     - 13.86
-     - 13.49
+     - 14.55
+     - 14.18
    * - 2
      - 692.64
      - 686.64 to 702.64
      - 666.64 to 682.64
-     - 13.48
-     - 13.24
+     - 14.24
+     - 13.93
    * - 3
      - 1,154.40
      - 1,148.40 to 1,164.40
      - 1,128.40 to 1,144.40
-     - 15.54
-     - 15.65
+     - 16.50
+     - 16.63
    * - 4
      - 1,616.16
      - 1,610.16 to 1,626.16
      - 1,590.16 to 1,606.16
-     - 14.81
-     - 14.73
+     - 15.65
+     - 15.61
    * - 5
      - 2,077.92
      - 2,071.92 to 2,087.92
      - 2,051.92 to 2,067.92
-     - 13.92
-     - 14.50
+     - 14.60
+     - 15.19
 
 Every square spans y = 695.08 to 711.08 um.
-The currents are at the peak workload's power of 85.93 mW, and grow with
-it, so the largest tap carries 19.57 mA at 1.25 times that power.
+The currents grow with the power, so the largest tap, ``VSS`` at tap 3,
+carries 20.79 mA at 1.25 times the workload's power.
 At the block's own bar of 60% of the technology LEF's 10 mA a cut, that tap
 needs at least four TopVia2 cuts.
 
 The specification allows 2% of static drop on each rail at 1.25 times the
 workload's power, which is 1.6% at that power.
 With ideal sources at the squares, the block's own drop in the release run
-of release 1.4 takes part of it:
+of release 2.0 takes part of it:
 
 .. list-table::
    :header-rows: 1
@@ -154,35 +187,37 @@ of release 1.4 takes part of it:
      - Left of the 2% for the chip
      - Worst pin
    * - ``VDD``
-     - 6.38 mV, 0.532%
-     - 7.98 mV, 0.665%
-     - 1.335%, 16.0 mV
-     - the repeater of the SRAM clock of keyer 4's pair at the mouth of the
-       gap beside it, Metal1 at (1584.72, 340.71) um
+     - 5.04 mV, 0.420%
+     - 6.30 mV, 0.525%
+     - 1.475%, 17.70 mV
+     - the antenna cell ``ANTENNA_85`` (``sg13g2_antennanp``) on the west
+       edge, Metal1 at (8.40, 627.48) um
    * - ``VSS``
-     - 3.90 mV, 0.325%
-     - 4.88 mV, 0.407%
-     - 1.593%, 19.1 mV
-     - the ``clk`` leaf buffer of source capture registers on the west
-       edge, Metal1 at (47.70, 729.23) um
+     - 4.12 mV, 0.343%
+     - 5.15 mV, 0.429%
+     - 1.571%, 18.86 mV
+     - the ``clk`` leaf buffer ``clk_leaf_65_buffer`` on the west edge,
+       Metal1 at (7.38, 721.67) um
 
 The chip's own drop from its supply to the squares adds to the block's drop
 at every cell, so the chip's grid must hold its drop at the ten squares
 within the remainder.
-The electromigration check of the release run of release 1.4 judged every
+The electromigration check of the release run of release 2.0 judged every
 supply wire and via of the block at 1.25 times the workload's current, with
-42.0% of the DC limit on a Metal1 rail as its highest share against the bar
-of 60%.
+47.3% of the DC limit as its highest share against the bar of 60%, on a
+``VSS`` Metal1 rail where it meets the via stack of tap 1's ``VSS`` strap.
+Every via stayed at or under 14.6%, and every layer above Metal1 at or
+under 11.6%.
 The chip's TopVia2 and TopMetal2 are not part of that check.
 
 Clocks and resets
 -----------------
 
-``clk`` (140 MHz) and ``reg_clk`` (25 MHz) are asynchronous to each other.
+``clk`` (148.5 MHz) and ``reg_clk`` (25 MHz) are asynchronous to each other.
 Every crossing between them passes a two-flop synchronizer or is qualified
 by one, so the chip need not relate their phases.
 
-In the final netlist of the release run of release 1.4 the ``clk`` tree
+In the final netlist of the release run of release 2.0 the ``clk`` tree
 serves 5,219 registers and the 48 clock pins of the SRAMs.
 It is built by the project's own clock tree stage, as the physical plan
 describes, and runs from the port through a root buffer and a trunk routed
@@ -194,36 +229,40 @@ lists, and copies of the gates drive the gated leaves.
 The tree stage balances it to a planned arrival of each region at the slow
 corner, with the channels between the SRAMs 0.20 ns after the centre band,
 as the clock arrival plan of the physical plan specifies.
+In that run the plan put the centre band at 2.908 ns and the channels at
+3.108 ns.
+The plan and the flow's arrival reports use the late arrival, with the 5%
+derate.
+On the final extraction at the slow corner the centre band's registers
+arrive at 2.857 to 3.128 ns, with a mean of 2.966 ns, and the channels'
+registers at 3.051 to 3.239 ns, so every register lies between 0.057 ns
+before and 0.220 ns after its planned arrival.
+At the fast corner each channel's mean trails the centre band's by 0.063 to
+0.082 ns.
+
+The project's trunk check judged 630 nets of the tree in the release run
+of release 2.0 and failed one, ``clk_trunk_12``, whose Metal2 wire runs
+4.2 um at the default width up to 0.4 um from a pin, where the check
+accepts at most 4 um.
+The miss lies inside the block and changes nothing that the chip must
+provide.
+
 The SRAMs' clock pins are fed from a higher net of the tree, so they lead
 the registers of their channel.
-On the final extraction of release 1.4 at the slow corner every register
-arrives 0.03 to 0.27 ns before its planned arrival.
-In the release run of release 1.3 each SRAM's clock pins led every register
-of its channel by at least 1.37 ns, and release 1.4 leaves the clock tree
-as it was.
-
-From 2196dfc on, every functional input of an SRAM is driven by a register
-of its own delay line, as the delay line section of the specification
-describes, so no path from the settings ends at an SRAM pin.
-The change leaves the ports, the constraints and the form of the views as
-they were, and shows only in the figures of this document.
-Release 1.3 gates the register groups that hold, builds the clock tree in
-its own stage and adds spare cells.
-It leaves the ports, the sources of the constraints and the form of the
-views as release 1.2 had them, and the handed constraints set the port
-delays against new reference pins of both clocks.
-Its clock trees have a higher maximum latency than release 1.2's, and its
-clock ports a lower capacitance.
-Release 1.4 adds, removes, moves or resizes no cell, and leaves the clock
-tree, the ports and the supply grid of release 1.3 as they were.
-Its clock latency, clock port capacitance and port delays are release 1.3's,
-and only the reference pin of ``clk`` in the handed constraints differs.
+Every functional input of an SRAM is driven by a register of its own delay
+line, as the delay line section of the specification describes, so no path
+from the settings ends at an SRAM pin.
+At the clock tree stage of the release run of release 2.0, on the stage's
+wire estimate, each pair's clock pins led the mean arrival of its channel's
+registers by 1.269 to 1.751 ns at the slow corner and 0.394 to 0.588 ns at
+the fast corner.
+The lead was not measured again on the final extraction.
 
 The ``reg_clk`` tree serves the 62 registers of the register port.
 The timing model gives each clock port its tree's latency as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 The table gives them for a rising clock edge, from the views of the
-release run of release 1.4:
+release run of release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -234,15 +273,15 @@ release run of release 1.4:
      - Fast, min and max (ns)
      - Port capacitance, slow (pF)
    * - ``clk``
-     - 1.040, 2.704
-     - 0.671, 1.665
-     - 0.449, 1.076
-     - 0.046
+     - 1.037, 2.822
+     - 0.668, 1.734
+     - 0.446, 1.099
+     - 0.070
    * - ``reg_clk``
-     - 0.748, 0.870
-     - 0.456, 0.541
-     - 0.293, 0.346
-     - 0.082
+     - 0.679, 0.841
+     - 0.414, 0.520
+     - 0.262, 0.335
+     - 0.063
 
 The chip's clock tree must take each port as a sink with this latency and
 balance it against the chip's registers that drive or capture the block's
@@ -287,15 +326,13 @@ Port timing
 -----------
 
 The budgets are those of the interface document.
-In the handed constraints of the release run of release 1.4 each port's
+In the handed constraints of the release run of release 2.0 each port's
 delay is set against a register clock pin near the mean clock arrival of
 the layout (``-reference_pin``),
-``u_compositor.g_keyer[3].u_blend.key_below[4]$_DFF_PN0_/CLK`` for ``clk``
-and ``u_register_port.request_pin$_DFF_PN0_/CLK`` for ``reg_clk``.
-The pin is picked from each layout's clock arrivals, and release 1.3's
-constraints took
-``u_compositor.g_keyer[1].u_keyer.key_scale[10]$_DFF_PN0_/CLK`` for ``clk``,
-with the same delays.
+``u_compositor.g_keyer[1].u_keyer.scaled_key[11]$_DFF_PN0_/CLK`` for ``clk``
+and ``u_register_port.address_pin[3]$_DFF_PN0_/CLK`` for ``reg_clk``.
+The pin is picked from each layout's clock arrivals, and both pins differ
+from release 1.4's, while the delays stay as the table gives them.
 Minimum delays are 0 ns, so hold is met against a pin that changes at the
 clock edge.
 
@@ -322,7 +359,7 @@ clock edge.
    * - ``scan_en``, ``test_mode``, ``scan_in[6:0]`` in, ``scan_out[6:0]``,
        ``test_mbist_done``, ``test_mbist_fail`` out
      - ``clk``
-     - 2.857, 40% of the period
+     - 2.694, 40% of the period
      - 16.0
    * - ``scan_in[7]`` in, ``scan_out[7]`` out
      - ``reg_clk``
@@ -330,18 +367,26 @@ clock edge.
      - 16.0
    * - ``rst_n``, ``test_mbist_enable`` in
      - ``clk``
-     - 7.142 as a maximum delay, no hold
+     - 6.734 as a maximum delay, no hold
      - 40.0 as a maximum delay, no hold
    * - ``reg_rst_n`` in
      - ``reg_clk``
      - 40.0 as a maximum delay, no hold
      - 40.0 as a maximum delay, no hold
 
+The crossings between ``reg_clk`` and ``clk`` are bounded to one core
+period, 6.734 ns, in every mode, ``shift`` included.
 Every input, the clock ports included, is driven by ``sg13g2_buf_2``, and
 every output is loaded with 20 fF.
 Timing is signed off with 0.2 ns of setup and 50 ps of hold uncertainty and
 5% derates, at the slow corner for setup and at the slow and fast corners
 for hold.
+In the release run of release 2.0 the whole sign-off met setup and recovery
+with a worst slack of 0.056 ns at the slow corner in ``func`` and ``bist``,
+and hold with a worst slack of 0.060 ns at the fast corner in every mode.
+At the slow corner the port registers of ``clk`` arrived within 0.230 ns of
+the mean arrival of all its registers, 2.824 ns, against sign-off's bound of
+0.5 ns, and those of ``reg_clk`` within 0.103 ns of its mean of 1.029 ns.
 The views check holds the handed constraints to the periods of each mode,
 as the hand-off views document describes.
 
@@ -361,6 +406,10 @@ count N.
      - Revision
      - ``IDENTITY``
      - With four keyers
+   * - 2.0
+     - 1
+     - 0x4D10 + N
+     - 0x4D14
    * - 1.4
      - 1
      - 0x4D10 + N
@@ -369,6 +418,9 @@ count N.
      - 0
      - 0x4D00 + N
      - 0x4D04
+
+Releases 2.0 and 1.4 read the same ``IDENTITY`` and behave alike at the
+register port.
 
 In revision 1 a pending commit can be withdrawn.
 A write of ``CONTROL`` with commit 0 cancels it, so no swap follows at the
@@ -418,26 +470,24 @@ No chain crosses a clock, no chain is inverted and none ends on a
 synchronizer's first stage.
 ``test_mode`` opens every clock gate and takes the resets from the pins.
 A load takes 746 shift cycles, 29.8 us.
-``make scan-shift`` shifted a pattern through every chain of release
-1.4's final netlist in its release run and measured these lengths, and that
-run's sign-off timed the ``shift`` mode with a setup slack of 0.354 ns at
-the slow corner and a hold slack of 0.078 ns at the fast corner.
-Release 1.3 had 0.457 ns of setup slack in ``shift``.
-The change adds the spare cells' wires to the register port's address
-decode, and ``shift`` times that address into the core within a maximum
-delay of 7.142 ns.
-Release 1.4 keeps every chain, but the capture values of ``commit`` and
-read data bit 4 change, so scan patterns made for release 1.3 do not hold
-for it.
+``make scan-shift`` shifted a pattern through every chain of the final
+netlist in the release run of release 2.0 and measured these lengths, and
+that run's sign-off timed the ``shift`` mode with a setup slack of
+0.561 ns at the slow corner and a hold slack of 0.060 ns at the fast
+corner.
+Release 2.0 is synthesized, placed and stitched afresh, so scan patterns
+must be made on its own netlist, and patterns made for release 1.4 do not
+apply.
 
-The memory BIST runs March C- on all twelve SRAMs at 140 MHz, with
+The memory BIST runs March C- on all twelve SRAMs at 148.5 MHz, with
 ``scan_en`` and ``test_mode`` low and both resets released.
 
 #. Raise ``test_mbist_enable``, which is asynchronous and synchronized in
    the block. Let a be the ``clk`` edge at which the synchronizer first
    takes it.
-#. ``test_mbist_done`` rises at edge a + 1551, about 11.1 us later, and
-   ``test_mbist_fail`` is then final. It is sticky and can rise earlier.
+#. ``test_mbist_done`` rises at edge a + 1551, about 10.4 us later at
+   148.5 MHz, and ``test_mbist_fail`` is then final. It is sticky and can
+   rise earlier.
 #. Read both, then lower ``test_mbist_enable``. The SRAMs are released and
    every delay line restarts. Done and fail hold until the next run or a
    core reset.
@@ -445,10 +495,11 @@ The memory BIST runs March C- on all twelve SRAMs at 140 MHz, with
 A fall of the enable before done stops the run, and done stays low.
 During a run the output is black and invalid, and register accesses are
 served.
-``make bist-netlist`` ran the BIST on release 1.4's final netlist in its
-release run with every keyer off, as after reset.
-It finished at edge a + 1551 with fail low on the kit's SRAM model, and
-raised fail with a stuck bit in a keyer's pair and in the program pair.
+``make bist-netlist`` ran the BIST on the final netlist of the release run
+of release 2.0 with every keyer off, as after reset.
+It finished at edge a + 1551 with fail low on the kit's SRAM model and on
+the project's own model, and raised fail with a stuck bit in a keyer's pair
+and in the program pair.
 
 Fill and density
 ----------------
@@ -457,10 +508,8 @@ The block carries no metal or Activ fill, since the chip fills the die as
 a whole and density is checked after that fill.
 ``make density`` measures the block's own density per layer on the final
 GDS, over the die and in the kit's windows of 800 um stepped by 400 um, and
-writes it to ``build/eco1/reports/density.txt`` for release 1.4.
-The table gives release 1.4's final GDS in its release run.
-Only Metal2 and Metal3 differ from release 1.3, by at most 0.02 percentage
-points.
+writes it to ``build/reports/density.txt``.
+The table gives the final GDS of the release run of release 2.0.
 No layer reaches its maximum in any window, and most lie under the kit's
 minimum, which the chip's fill must bring them to.
 
@@ -473,38 +522,38 @@ minimum, which the chip's fill must bring them to.
      - Maximum
      - Minimum, for the chip's fill
    * - Activ
-     - 33.91%
-     - 34.71%
+     - 33.94%
+     - 34.91%
      - 55% (AFil.g1)
      - 35% (AFil.g)
    * - GatPoly
-     - 22.71%
-     - 26.87%
+     - 22.67%
+     - 26.82%
      - none
      - 15% (GFil.g)
    * - Metal1
-     - 26.55%
-     - 27.39%
+     - 26.60%
+     - 27.49%
      - 60% (M1.k)
      - 35% (M1.j)
    * - Metal2
-     - 18.57%
-     - 18.47%
+     - 18.54%
+     - 18.39%
      - 60% (M2.k)
      - 35% (M2.j)
    * - Metal3
-     - 22.15%
-     - 22.18%
+     - 22.14%
+     - 22.11%
      - 60% (M3.k)
      - 35% (M3.j)
    * - Metal4
-     - 18.34%
-     - 17.98%
+     - 18.32%
+     - 17.79%
      - 60% (M4.k)
      - 35% (M4.j)
    * - Metal5
-     - 20.12%
-     - 20.82%
+     - 20.08%
+     - 20.63%
      - 60% (M5.k)
      - 35% (M5.j)
    * - TopMetal1
@@ -513,8 +562,8 @@ minimum, which the chip's fill must bring them to.
      - 70% (TM1.d)
      - 25% (TM1.c)
    * - TopMetal2
-     - none
-     - none
+     - 0.00%
+     - 0.00%
      - 70% (TM2.d)
      - 25% (TM2.c)
 
@@ -533,7 +582,7 @@ These figures are estimates:
 These were not checked:
 
 * The chip's TopVia2 and TopMetal2, and any dynamic drop.
-* 39,848 segments of the solve in the release run of release 1.4 that lie
+* 41,716 segments of the solve in the release run of release 2.0 that lie
   inside the cells' own supply pins, which the physical plan explains.
 * Scan capture and fault coverage, since the project's check only shifts.
 * The timing model's scan shift and BIST modes, which it does not describe.

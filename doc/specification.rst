@@ -674,7 +674,7 @@ set-up fall in line 0 of frame 0, and the run ends 400 cycles into frame 1.
 The bench counts the edges at which every source is valid over the whole
 run and prints the share as ``FIGURE active_cycles_pct``.
 The specification's limit for it is 89%.
-The workload run measures 19,599 of 21,720 edges (90.23%) in 155.1 us.
+The workload run measures 19,599 of 21,720 edges (90.23%) in 146.3 us.
 Its settings are in place from edge 1,592, and the keyers are off before
 it.
 
