@@ -24,10 +24,8 @@ built the block from synthesis on, ran the whole sign-off at the peak
 workload and ran the project's own checks on the final layout.
 They are those of ``build/reports``, of the views in ``build/views`` and of
 those checks.
-The whole sign-off of release 2.0 ended with ``SIGNOFF PASS``, 28 checks
-passed.
-Of the project's own checks, the clock trunk check failed on one net, as
-Clocks and resets describes, so release 2.0 is not yet signed off.
+The whole sign-off of release 2.0 ended with ``SIGNOFF PASS``, 29 checks
+passed, and every one of the project's own checks passed.
 
 Placement
 ---------
@@ -241,11 +239,7 @@ At the fast corner each channel's mean trails the centre band's by 0.063 to
 0.082 ns.
 
 The project's trunk check judged 630 nets of the tree in the release run
-of release 2.0 and failed one, ``clk_trunk_12``, whose Metal2 wire runs
-4.2 um at the default width up to 0.4 um from a pin, where the check
-accepts at most 4 um.
-The miss lies inside the block and changes nothing that the chip must
-provide.
+of release 2.0 and passed them all, with 2,074 single-width pin tapers.
 
 The SRAMs' clock pins are fed from a higher net of the tree, so they lead
 the registers of their channel.

@@ -236,6 +236,24 @@ Release run
 
 The release run is ``make signoff`` in a clean clone of 4a72fe4 with an
 empty build folder, at eight threads, with the locked files beside it.
+It took 87 minutes, of which detailed routing took 24 and the ECO round 14.
+Its clock tree and final databases equal build B's byte for byte, and so do
+its views and its recorded figures, so every figure of build B in this
+record is also the release run's.
+
+.. code-block:: text
+
+   signoff-run passed: SIGNOFF PASS donousa_me: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   clock-trunk passed: CLOCK TRUNK PASS clk 630 nets, 53197.8 um in 6720 segments, 2074 pin tapers of 2540.9 um in all
+   check-trunk-faults passed: CLOCK TRUNK BAD INPUTS PASS the clean database passed, each of 5 bad inputs failed
+   check-views passed: VIEWS PASS 27 checks
+   check-views-faults passed: 11 passed, 0 failed
+   electromigration passed: ELECTROMIGRATION PASS 562543 segments of VDD VSS, highest 47.3% of the DC limit
+   0 of 15 steps failed
+   exit 0 after 87 min
+
+``runs/signoff.csv`` holds the run's figures of ``donousa_me`` and keeps
+release 1.4's figures of the retired ``donousa_me_eco1`` configuration.
 
 Release 1.4 against release 2.0, each from its release run:
 
