@@ -252,6 +252,13 @@ record is also the release run's.
    0 of 15 steps failed
    exit 0 after 87 min
 
+``signoff run signoff/donousa_me.toml --release`` on the same build, run
+from 7515b3f, the commit that records the run, ended with ``SIGNOFF PASS
+donousa_me: 30 passed``, with its record check 18 of 18 and the kit's extra
+DRC rules not run over 10,000 cells.
+``make check-views`` on the views from that commit passed its 27 checks, and
+the views fault script on those views passed 11 of 11.
+
 ``runs/signoff.csv`` holds the run's figures of ``donousa_me`` and keeps
 release 1.4's figures of the retired ``donousa_me_eco1`` configuration.
 
