@@ -76,9 +76,9 @@ own-checks: scan-shift reset-xcheck bist-netlist
 # the whole sign-off
 # A clean build to GDS and its views, the whole sign-off with its figures recorded in runs/signoff.csv, and the
 # project's own checks on the final layout, each with its bad inputs. Every step runs and records its result.
-SIGNOFF_STEPS := signoff-run scan-shift reset-xcheck bist-netlist check-own-faults electromigration \
-    check-electromigration-faults clock-trunk check-trunk-faults check-views check-views-faults density \
-    check-density-faults reports check-reports-faults
+SIGNOFF_STEPS := signoff-run timing-agreement check-timing-agreement-faults scan-shift reset-xcheck bist-netlist \
+    check-own-faults electromigration check-electromigration-faults clock-trunk check-trunk-faults check-views \
+    check-views-faults density check-density-faults reports check-reports-faults
 SIGNOFF_RESULTS := build/signoff/steps
 
 # each step with its log and result
@@ -149,6 +149,23 @@ reports:
 
 check-reports-faults:
 	tests/reports/run.sh $(SIGNOFF_DIR) $(FINAL_DIR)/final.odb
+
+# The flow's own timing of the final layout, endpoint by endpoint in every mode, against sign-off's.
+.PHONY: timing-agreement check-timing-agreement-faults
+
+ENDPOINTS := $(REPORTS)/endpoints
+
+timing-agreement:
+	@mkdir -p $(ENDPOINTS)
+	for mode in func bist shift; do \
+	    INPUT=$(FINAL_DIR)/final.odb SPEF=$(FINAL_DIR) MODE=$$mode OUTPUT=$(ENDPOINTS)/$$mode.tsv \
+	        openroad -exit -no_init -no_splash -threads 4 scripts/reports/endpoint_slacks.tcl \
+	        > $(ENDPOINTS)/$$mode.log 2>&1 || { tail -n 5 $(ENDPOINTS)/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/reports/timing_agreement.py $(ENDPOINTS) $(SIGNOFF_DIR)/timing --report $(REPORTS)/timing_agreement.txt
+
+check-timing-agreement-faults:
+	WORK=$(REPORTS)/agreement_bad tests/timing_agreement/run.sh $(ENDPOINTS) $(SIGNOFF_DIR)/timing
 
 # wire resistance and capacitance per layer, fitted to the extraction of the routed layout
 correlation:

@@ -18,9 +18,8 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # What is left on the routed layout, with the parasitics that the routing stage extracted. Extraction in this
 # session would drop the router's patches from the wires that the round keeps.
 set route_dir [file dirname $::env(INPUT)]
-foreach corner {slow fast} {
-    read_spef -corner $corner $route_dir/$corner.spef
-}
+read_corner_parasitics $route_dir
+constrain_on_parasitics $route_dir
 
 set before [violations]
 timing_summary $out_dir/before.txt

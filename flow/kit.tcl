@@ -2,11 +2,16 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set top donousa_me
 
+# Time the standard cells with the flow platform's Liberty files, revision 0.1.3, which sign-off times with.
+# The kit's own revision 0.1.4 has other pin capacitances and tables and read release 2.0's final layout
+# 0.09 ns below sign-off on the same parasitics.
+set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
 # timing views, slow corner first
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $cell_liberty/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $cell_liberty/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
 
 # A name in the SDC that matches nothing stops the stage, where OpenSTA would only warn.

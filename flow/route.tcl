@@ -16,6 +16,11 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # Global routing stops on overflow, so a database past this point has none.
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# port budgets on the global routes' clock arrivals
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 timing_summary $out_dir/global_route.txt
 
 # Nets between the channels and the centre band reach their real length only now, so the electrical and

@@ -3,7 +3,7 @@ yosys -import
 set top $::env(TOP)
 set out_dir $::env(OUT_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set dont_use_args {}
 foreach cell $dont_use {

@@ -84,8 +84,25 @@ proc extract_corners {folder} {
         set file [open $folder/$corner.spef w]
         puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
         close $file
+    }
+    read_corner_parasitics $folder
+    constrain_on_parasitics $folder
+}
+
+proc read_corner_parasitics {folder} {
+    foreach corner {slow fast} {
         read_spef -corner $corner $folder/$corner.spef
     }
+}
+
+# Port budgets count from the registers' mean clock arrival, which the constraints take from the parasitics in
+# place when they are read. Read before any wire, they named a register 42 ps late at the fast corner and read
+# port hold that much better than sign-off. The constraints are read again on the extracted wires, and the
+# parasitics after them, since a load set by the constraints is timed wrongly until the SPEF is read again.
+proc constrain_on_parasitics {folder} {
+    read_constraints constraints/func.sdc
+    set_propagated_clock [all_clocks]
+    read_corner_parasitics $folder
 }
 
 # clock regions

@@ -1,6 +1,7 @@
 set out_dir $::env(OUT_DIR)
 set final_dir [file dirname $::env(INPUT)]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set top donousa_me
 
@@ -15,7 +16,7 @@ set liberty_names {
 # every view.
 proc load_corner {corner} {
     lassign [dict get $::liberty_names $corner] cells macro
-    read_liberty $::kit/sg13g2_stdcell/lib/$cells.lib
+    read_liberty $::cell_liberty/$cells.lib
     read_liberty $::kit/sg13g2_sram/lib/${::sram}_$macro.lib
     read_db $::env(INPUT)
     read_spef $::final_dir/$corner.spef

@@ -7,17 +7,13 @@ global_route -start_incremental
 # parasitics, the resizer took them for wire-load models with no wire at all (EST-0027), and a buf_1 that
 # it inserted drove 474 fF once routed.
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $route_dir/$corner.spef
-}
+read_corner_parasitics $route_dir
 repair_design_with_test_pins
 incr buffered [buffer_long_wires [electrical_violations]]
 
 # The loads keep their net, so its extracted wire stays with the buffer that now drives it.
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $route_dir/$corner.spef
-}
+read_corner_parasitics $route_dir
 
 # Rerouting moves slack by a few tens of picoseconds either way, which the margins cover. Buffer removal is
 # left out, since merging the global routes of a removed buffer's two nets stopped the round with GRT-0703

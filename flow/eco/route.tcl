@@ -178,9 +178,7 @@ foreach violation $routed_electrical {
 # changes routed again.
 if {[llength $routed_electrical]} {
     estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $out_dir/$corner.spef
-    }
+    read_corner_parasitics $out_dir
     set signatures [net_signatures]
     set masters [cell_masters]
     global_route -start_incremental
