@@ -57,9 +57,18 @@ proc prepare_timing {} {
 
     # The clock wires follow a fit of the tree's estimated arrivals to the final extraction of release 1.4,
     # where the platform's estimate read the registers' clock 0.10 to 0.23 ns late. Capacitance is scaled by
-    # corner as the extraction is.
-    set_wire_rc -clock -corner slow -resistance 2.0E-03 -capacitance 1.344E-04
-    set_wire_rc -clock -corner fast -resistance 2.0E-03 -capacitance 1.056E-04
+    # corner as the extraction is. The tree stage estimates the trunk and port nets on models of their own
+    # (flow/cts/common.tcl).
+    set_clock_wire $::leaf_wire
+}
+
+# clock wire model, kohm and pF a micron by corner
+set leaf_wire {slow {2.0E-03 1.344E-04} fast {2.0E-03 1.056E-04}}
+
+proc set_clock_wire {model} {
+    dict for {corner wire} $model {
+        set_wire_rc -clock -corner $corner -resistance [lindex $wire 0] -capacitance [lindex $wire 1]
+    }
 }
 
 # Case analysis makes scan_en and test_mode constant, and the resizer leaves constant nets alone. Both are freed

@@ -120,7 +120,7 @@ puts [format "planned arrival %.3f ns in the centre band, %d delay cells" $base 
 plan_status "after the plan"
 
 detailed_placement
-estimate_parasitics -placement
+estimate_tree_parasitics
 plan_status "after legalization"
 
 # Each pair's lead is measured again once every driver is in place, since drivers on a shared feed move the

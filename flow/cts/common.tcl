@@ -105,6 +105,82 @@ proc assign_trunk_rule {} {
     return $trunk
 }
 
+# Wire models of the trunk nets at double width and of the clock ports' nets, in kohm and pF a micron by
+# corner. Release 2.0's final extraction gave the trunk nets 1.25 ohm/um, against the 2.0 of the single clock
+# wire model that fits the leaf nets, and the port nets 0.79 ohm/um at 1.28 times the model's capacitance.
+# The trunk's capacitance is 1.10 times the leaf model's: the length-weighted mean of its nets is 1.05, but
+# the slew-bound sg13g2_buf_2 stages drive the nets of 250 to 400 um at 1.12 to 1.33, and 1.10 put each
+# region's estimated arrival within 42 ps of the extraction at both corners on release 2.0's tree.
+set trunk_wire {slow {1.25E-03 1.478E-04} fast {1.25E-03 1.162E-04}}
+set port_wire {slow {0.79E-03 1.72E-04} fast {0.79E-03 1.351E-04}}
+
+# Sections of a SPEF file by net, each from its *D_NET line to its *END.
+proc spef_sections {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set sections [dict create]
+    set from 0
+    while {[set start [string first "\n*D_NET " $text $from]] >= 0} {
+        set end [expr {[string first "\n*END" $text $start] + 5}]
+        set name [lindex [string range $text [expr {$start + 1}] [string first "\n" $text [expr {$start + 1}]]] 1]
+        dict set sections [string map {\\ ""} $name] [list [expr {$start + 1}] $end]
+        set from $end
+    }
+    return [list $text $sections]
+}
+
+# The placement estimate of every net, with the trunk and port nets estimated again on their own models.
+# OpenSTA drops every other net's parasitics when it reads a SPEF file, so the estimate is written to files
+# per model and read back as one file per corner.
+proc estimate_tree_parasitics {} {
+    set kinds [dict create port [lmap port {clk reg_clk} {[[$::block findBTerm $port] getNet] getName}]]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && ![llength [$net getBTerms]]} {
+            dict lappend kinds trunk [string map {\\ ""} [$net getName]]
+        }
+    }
+    set base $::out_dir/estimate
+    foreach kind [dict keys $kinds] {
+        set_clock_wire [set ::${kind}_wire]
+        estimate_parasitics -placement -spef_file ${base}_$kind.spef
+    }
+    set_clock_wire $::leaf_wire
+    estimate_parasitics -placement -spef_file ${base}_leaf.spef
+
+    foreach corner {slow fast} {
+        lassign [spef_sections ${base}_leaf_$corner.spef] text sections
+        set replaced [dict create]
+        dict for {kind names} $kinds {
+            lassign [spef_sections ${base}_${kind}_$corner.spef] model_text model_sections
+            foreach name $names {
+                if {![dict exists $model_sections $name] || ![dict exists $sections $name]} {
+                    error "no $corner estimate of the $kind net $name"
+                }
+                lassign [dict get $sections $name] start
+                dict set replaced $start [string range $model_text {*}[dict get $model_sections $name]]
+            }
+        }
+        set pieces {}
+        set from 0
+        foreach {name span} $sections {
+            lassign $span start end
+            if {[dict exists $replaced $start]} {
+                lappend pieces [string range $text $from [expr {$start - 1}]] [dict get $replaced $start]
+                set from [expr {$end + 1}]
+            }
+        }
+        lappend pieces [string range $text $from end]
+        set file [open ${base}_$corner.spef w]
+        puts -nonewline $file [join $pieces ""]
+        close $file
+        read_spef -corner $corner ${base}_$corner.spef
+    }
+    foreach path [glob ${base}_*.spef] {
+        file delete $path
+    }
+}
+
 # worst load slew of a buffer at the given size
 proc output_slew {inst master} {
     replace_cell [$inst getName] $master

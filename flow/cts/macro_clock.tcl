@@ -159,7 +159,7 @@ dict for {delay_line macros} $pairs {
         set added [drive_macros ${delay_line}.macro_clock $delay_line $feed $gate $pins]
         set used $feed
         assign_trunk_rule
-        estimate_parasitics -placement
+        estimate_tree_parasitics
         if {$register_arrival - [late_arrival [lindex $pins 0]] >= $macro_lead + $lead_margin} break
     }
     if {![llength $added]} {
@@ -179,4 +179,4 @@ if {[llength [loads $macro_root_net]]} {
 }
 global_connect
 detailed_placement
-estimate_parasitics -placement
+estimate_tree_parasitics

@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_tree_parasitics
 repair_design_with_test_pins
 
 # timing repair, setup first, then hold at the fast corner with a small margin
@@ -111,5 +111,5 @@ set links [rows_apart]
 puts "tree links across rows [llength $links]"
 
 check_placement -verbose
-estimate_parasitics -placement
+estimate_tree_parasitics
 plan_status "after timing repair"

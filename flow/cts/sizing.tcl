@@ -6,7 +6,7 @@
 create_ndr -name clock_trunk -width *2
 assign_trunk_rule
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_tree_parasitics
 
 # buffer sizes
 # Each buffer takes the smallest size whose output slew at the slow corner stays within the target, leaves
@@ -74,4 +74,4 @@ for {set pass 0} {$pass < 2} {incr pass} {
 
 detailed_placement
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_tree_parasitics
