@@ -76,9 +76,9 @@ own-checks: scan-shift reset-xcheck bist-netlist
 # the whole sign-off
 # A clean build to GDS and its views, the whole sign-off with its figures recorded in runs/signoff.csv, and the
 # project's own checks on the final layout, each with its bad inputs. Every step runs and records its result.
-SIGNOFF_STEPS := signoff-run timing-agreement check-timing-agreement-faults scan-shift reset-xcheck bist-netlist \
-    check-own-faults electromigration check-electromigration-faults clock-trunk check-trunk-faults check-views \
-    check-views-faults density check-density-faults reports check-reports-faults
+SIGNOFF_STEPS := signoff-run timing-agreement check-timing-agreement-faults clock-estimate check-clock-estimate-faults \
+    scan-shift reset-xcheck bist-netlist check-own-faults electromigration check-electromigration-faults clock-trunk \
+    check-trunk-faults check-views check-views-faults density check-density-faults reports check-reports-faults
 SIGNOFF_RESULTS := build/signoff/steps
 
 # each step with its log and result
@@ -166,6 +166,19 @@ timing-agreement:
 
 check-timing-agreement-faults:
 	WORK=$(REPORTS)/agreement_bad tests/timing_agreement/run.sh $(ENDPOINTS) $(SIGNOFF_DIR)/timing
+
+# the tree stage's estimated clock arrival of each region against the final extraction's
+.PHONY: clock-estimate check-clock-estimate-faults
+
+CTS_DIR ?= build/cts
+
+clock-estimate:
+	@mkdir -p $(REPORTS)
+	python3 scripts/reports/clock_estimate.py $(CTS_DIR)/clock_arrival.txt $(FINAL_DIR)/clock_arrival.txt \
+	    --report $(REPORTS)/clock_estimate.txt
+
+check-clock-estimate-faults:
+	WORK=$(REPORTS)/clock_estimate_bad tests/clock_estimate/run.sh $(CTS_DIR)/clock_arrival.txt $(FINAL_DIR)/clock_arrival.txt
 
 # wire resistance and capacitance per layer, fitted to the extraction of the routed layout
 correlation:

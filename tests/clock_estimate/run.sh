@@ -1,0 +1,83 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+estimate=${1:-build/cts/clock_arrival.txt}
+extraction=${2:-build/final/clock_arrival.txt}
+work=${WORK:-build/reports/clock_estimate_bad}
+
+for table in "$estimate" "$extraction"; do
+    if [ ! -f "$table" ]; then
+        echo "CLOCK ESTIMATE BAD INPUTS FAIL no $table"
+        exit 1
+    fi
+done
+rm -rf "$work"
+mkdir -p "$work"
+
+judge() {
+    python3 scripts/reports/clock_estimate.py "$work/$1/estimate.txt" "$work/$1/extraction.txt" \
+        --report "$work/$1/clock_estimate.txt" 2>&1
+}
+
+case_folder() {
+    mkdir -p "$work/$1"
+    cp "$estimate" "$work/$1/estimate.txt"
+    cp "$extraction" "$work/$1/extraction.txt"
+}
+
+# the clean tables must agree, or a fault could not be told from the clean result
+case_folder clean
+if ! judge clean > "$work/clean.log"; then
+    echo "CLOCK ESTIMATE BAD INPUTS FAIL the clean tables do not agree: $(tail -n 1 "$work/clean.log")"
+    exit 1
+fi
+
+# Each must fail for the reason given as a pattern of its result line.
+failures=0
+cases=0
+expect_failure() {
+    local name=$1 pattern=$2 line status
+    cases=$((cases + 1))
+    line=$(judge "$name" | tail -n 1)
+    status=${PIPESTATUS[0]}
+    if [ "$status" -eq 0 ] || ! [[ $line =~ $pattern ]]; then
+        echo "$name: did not fail as it must (exit $status): $line"
+        failures=$((failures + 1))
+    else
+        echo "$name: failed as it must: $line"
+    fi
+}
+
+# the centre band's slow mean 100 ps later in the extraction
+case_folder late
+awk '$1 == "clk" && $2 == "centre" && $3 == "all" { $7 = sprintf("%.3f", $7 + 0.100) } { print }' \
+    "$extraction" > "$work/late/extraction.txt"
+expect_failure late '^[0-9]+ of [0-9]+ regions within'
+
+# a channel's fast mean 100 ps later in the estimate
+case_folder late_estimate
+awk '$1 == "clk" && $2 != "centre" && $3 == "all" && !done { $10 = sprintf("%.3f", $10 + 0.100); done = 1 } { print }' \
+    "$estimate" > "$work/late_estimate/estimate.txt"
+expect_failure late_estimate '^[0-9]+ of [0-9]+ regions within'
+
+# a region left out of the estimate
+case_folder missing_region
+awk '!($1 == "reg_clk" && $3 == "all")' "$estimate" > "$work/missing_region/estimate.txt"
+expect_failure missing_region '^[0-9]+ of [0-9]+ regions within'
+
+# a line that the table's form does not allow
+case_folder unread
+echo "clk centre all 12" >> "$work/unread/extraction.txt"
+expect_failure unread 'cannot be judged: .*extraction.txt:[0-9]+ not read'
+
+# no estimate at all
+case_folder no_table
+rm "$work/no_table/estimate.txt"
+expect_failure no_table 'cannot be judged: .*estimate.txt is missing'
+
+if [ "$failures" -eq 0 ]; then
+    echo "CLOCK ESTIMATE BAD INPUTS PASS $cases of $cases failed as they must"
+else
+    echo "CLOCK ESTIMATE BAD INPUTS FAIL $failures of $cases did not fail"
+    exit 1
+fi
