@@ -32,7 +32,7 @@ proc lateness {pins} {
 proc estimate_nets {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
-            est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
+            estimate_net [$iterm getNet]
         }
     }
 }

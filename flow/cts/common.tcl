@@ -114,70 +114,33 @@ proc assign_trunk_rule {} {
 set trunk_wire {slow {1.25E-03 1.478E-04} fast {1.25E-03 1.162E-04}}
 set port_wire {slow {0.79E-03 1.72E-04} fast {0.79E-03 1.351E-04}}
 
-# Sections of a SPEF file by net, each from its *D_NET line to its *END.
-proc spef_sections {path} {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    set sections [dict create]
-    set from 0
-    while {[set start [string first "\n*D_NET " $text $from]] >= 0} {
-        set end [expr {[string first "\n*END" $text $start] + 5}]
-        set name [lindex [string range $text [expr {$start + 1}] [string first "\n" $text [expr {$start + 1}]]] 1]
-        dict set sections [string map {\\ ""} $name] [list [expr {$start + 1}] $end]
-        set from $end
+# the wire model of a net of the tree: port, trunk or leaf
+proc wire_kind {net} {
+    foreach port [$net getBTerms] {
+        if {[$port getName] in {clk reg_clk}} {
+            return port
+        }
     }
-    return [list $text $sections]
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+        return trunk
+    }
+    return leaf
+}
+
+proc estimate_net {net} {
+    set kind [wire_kind $net]
+    set_clock_wire [set ::${kind}_wire]
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+    set_clock_wire $::leaf_wire
 }
 
 # The placement estimate of every net, with the trunk and port nets estimated again on their own models.
-# OpenSTA drops every other net's parasitics when it reads a SPEF file, so the estimate is written to files
-# per model and read back as one file per corner.
 proc estimate_tree_parasitics {} {
-    set kinds [dict create port [lmap port {clk reg_clk} {[[$::block findBTerm $port] getNet] getName}]]
+    estimate_parasitics -placement
     foreach net [$::block getNets] {
-        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && ![llength [$net getBTerms]]} {
-            dict lappend kinds trunk [string map {\\ ""} [$net getName]]
+        if {[wire_kind $net] ne "leaf"} {
+            estimate_net $net
         }
-    }
-    set base $::out_dir/estimate
-    foreach kind [dict keys $kinds] {
-        set_clock_wire [set ::${kind}_wire]
-        estimate_parasitics -placement -spef_file ${base}_$kind.spef
-    }
-    set_clock_wire $::leaf_wire
-    estimate_parasitics -placement -spef_file ${base}_leaf.spef
-
-    foreach corner {slow fast} {
-        lassign [spef_sections ${base}_leaf_$corner.spef] text sections
-        set replaced [dict create]
-        dict for {kind names} $kinds {
-            lassign [spef_sections ${base}_${kind}_$corner.spef] model_text model_sections
-            foreach name $names {
-                if {![dict exists $model_sections $name] || ![dict exists $sections $name]} {
-                    error "no $corner estimate of the $kind net $name"
-                }
-                lassign [dict get $sections $name] start
-                dict set replaced $start [string range $model_text {*}[dict get $model_sections $name]]
-            }
-        }
-        set pieces {}
-        set from 0
-        foreach {name span} $sections {
-            lassign $span start end
-            if {[dict exists $replaced $start]} {
-                lappend pieces [string range $text $from [expr {$start - 1}]] [dict get $replaced $start]
-                set from [expr {$end + 1}]
-            }
-        }
-        lappend pieces [string range $text $from end]
-        set file [open ${base}_$corner.spef w]
-        puts -nonewline $file [join $pieces ""]
-        close $file
-        read_spef -corner $corner ${base}_$corner.spef
-    }
-    foreach path [glob ${base}_*.spef] {
-        file delete $path
     }
 }
 
@@ -187,7 +150,7 @@ proc output_slew {inst master} {
     set worst 0.0
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL"} continue
-        est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
+        estimate_net [$iterm getNet]
     }
     foreach load [loads [[$inst findITerm X] getNet]] {
         set worst [expr {max($worst, [get_property [sta_pin $load] slew_max])}]
