@@ -562,6 +562,96 @@ release 1.4, scales with the current to about 45%, under 60%.
 The release run of release 2.0 drew 90.64 mW and reached 47.3% of the
 limit on a Metal1 rail.
 
+Timing agreement
+----------------
+
+Release 2.1 is release 2.0's block, with the same function, ports,
+registers, latency, outline, grid, macros and period of 6.734 ns.
+It makes the flow's own timing agree with sign-off's at three places, the
+final extraction, the clock tree stage's estimate and the step from global
+to detailed routes, so that the repairs of each stage work on figures that
+the layout later shows.
+
+Flow timing against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's final extraction and sign-off's are the same.
+Both run OpenRCX with the kit's nominal rules and scale the capacitance by
+1.12 at the slow corner and 0.88 at the fast corner, and on release 2.0's
+final layout the two SPEF files differ only in their date line.
+Every net therefore has the same resistance and capacitance in both.
+
+The difference lay in two places.
+The flow timed the standard cells with the kit's Liberty files, revision
+0.1.4, and sign-off with the flow platform's, revision 0.1.3, whose pin
+capacitances and delay tables differ.
+On release 2.0's final layout the older revision read setup 0.22 ns better
+on average over the 200 worst endpoints, and up to 0.34 ns on the keyers'
+fill paths.
+The flow now reads revision 0.1.3 in every stage, synthesis and the
+timing models of the hand-off included.
+
+The port budgets count from a register near the mean clock arrival, which
+the constraints pick from the parasitics in place when they are read
+(``-reference_pin``).
+The flow read its constraints before any wire, so it picked a register
+whose arrival lay away from the mean, and read the port paths up to
+0.136 ns of setup and 0.042 ns of hold off sign-off.
+The stages after the clock tree now read the constraints again once their
+parasitics are in place, on the global routes and on each extraction, and
+read the parasitics once more after them.
+
+``make timing-agreement`` times the final layout with the flow's own
+settings in every mode and compares each endpoint's slack with sign-off's,
+over the 200 worst endpoints of each side, for setup at the slow corner in
+``func`` and ``bist`` and for hold at the fast corner in every mode.
+It fails where one endpoint differs by more than 20 ps or is missing on
+one side.
+
+Tree stage wire models
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage estimates wires from the placement.
+The leaf nets keep the single clock wire model of release 2.0.
+The trunk nets, routed at double width, and the nets of the ``clk`` and
+``reg_clk`` ports have models of their own, fitted to release 2.0's final
+extraction.
+Every estimate of the stage, of the whole tree or of one net after a cell
+is sized or a delay cell is added, takes the model of the net's kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Resistance (ohm/um)
+     - Capacitance, slow (fF/um)
+     - Capacitance, fast (fF/um)
+   * - leaf
+     - 2.0
+     - 0.1344
+     - 0.1056
+   * - trunk
+     - 1.25
+     - 0.1478
+     - 0.1162
+   * - port
+     - 0.79
+     - 0.172
+     - 0.1351
+
+The trunk's resistance and the port nets' figures are those of the
+extraction divided by the estimated length.
+The trunk nets carry 1.05 times the leaf model's capacitance, weighted by
+length, but the nets of 250 to 400 um that the slew-bound sg13g2_buf_2
+stages drive carry 1.12 to 1.33 times, and they set most of the
+arrival's error.
+A capacitance of 1.10 times the leaf model put the estimated mean arrival
+of every region within 43 ps of the final extraction at both corners on
+release 2.0's tree, where the single model had been 43 to 115 ps early at
+the slow corner.
+``make clock-estimate`` compares the tree stage's mean arrival of each
+region with the final extraction's at both corners and fails beyond 50 ps.
+
 Scan
 ----
 

@@ -65,7 +65,8 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha1
 	    $(TIMED) $(OPENROAD) flow/pdn.tcl > $(BUILD)/pdn/pdn.log 2>&1 \
 	    || { tail -20 $(BUILD)/pdn/pdn.log; exit 1; }
 
-$(BUILD)/place/inputs.sha1: $(BUILD)/pdn/pdn.odb $(ROOT)/flow/place.tcl $(ROOT)/flow/kit.tcl $(ROOT)/constraints/func.sdc FORCE
+$(BUILD)/place/inputs.sha1: $(BUILD)/pdn/pdn.odb $(ROOT)/flow/place.tcl $(ROOT)/flow/kit.tcl $(ROOT)/flow/timing.tcl \
+    $(ROOT)/constraints/func.sdc FORCE
 	$(call hash_inputs,$(THREADS) $(PLACE_DENSITY))
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha1

@@ -43,11 +43,14 @@ proc prepare_timing {} {
     # Wire resistance and capacitance come from a fit to the kit's extraction of the routed layout
     # (scripts/correlation), since the platform's values put Metal5 at half its extracted capacitance and
     # Metal2 and Metal3 at several times their resistance.
+    # The fit is to the nominal extraction, so the capacitance is scaled by corner as the extraction is. The
+    # global routes' estimate read the slow corner 12% light without the scale.
     set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1E-10
-    set_layer_rc -layer Metal2 -resistance 4.4E-04 -capacitance 1.28E-04
-    set_layer_rc -layer Metal3 -resistance 4.4E-04 -capacitance 1.47E-04
-    set_layer_rc -layer Metal4 -resistance 4.4E-04 -capacitance 1.49E-04
-    set_layer_rc -layer Metal5 -resistance 4.4E-04 -capacitance 1.82E-04
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        foreach {layer capacitance} {Metal2 1.28E-04 Metal3 1.47E-04 Metal4 1.49E-04 Metal5 1.82E-04} {
+            set_layer_rc -corner $corner -layer $layer -resistance 4.4E-04 -capacitance [expr {$scale * $capacitance}]
+        }
+    }
     foreach via {Via1 Via2 Via3 Via4} {
         set_layer_rc -via $via -resistance 2.0E-02
     }

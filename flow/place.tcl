@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/timing.tcl
 set out_dir $::env(OUT_DIR)
 read_db $::env(INPUT)
 prepare_timing
@@ -42,6 +43,75 @@ foreach inst [$block getInsts] {
     }
 }
 puts "registers moved beside their macro pins: $moved"
+
+# Move each delay line's pointers and port enables, and every cell whose loads are all registers of its channel or
+# such cells, into that channel. The placer reads a channel as 190 um from the centre band, straight through the
+# macro, and left the read pointer arithmetic of the middle column under the macros. Each bit then went round
+# a macro through a gap twice, about 850 um a net on the global routes.
+set channels [channel_boxes]
+set members [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    dict for {delay_line channel} $channels {
+        if {[string first $delay_line. $name] != 0} continue
+        lassign $channel left bottom right top
+        if {[regexp {\.(read|write)_(pointer\\\[|enable_)} $name]} {
+            set x [expr {min(max([$box xMin], $left), $right - [[$inst getMaster] getWidth])}]
+            $inst setLocation $x [expr {($bottom + $top) / 2}]
+        } elseif {[$box xMin] < $left || [$box xMax] > $right || [$box yMin] < $bottom || [$box yMax] > $top} {
+            continue
+        }
+        dict set members $name $delay_line
+    }
+}
+
+set frontier [lmap name [dict keys $members] {$block findInst $name}]
+set pulled 0
+while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set cell [$driver getInst]
+            set master [$cell getMaster]
+            if {[dict exists $members [$cell getName]] || [$master isSequential] || [$master isBlock]
+                || [$cell isDoNotTouch] || [$master getName] eq "sg13g2_slgcp_1"} continue
+
+            # every load a member of one delay line, and no port
+            set lines {}
+            foreach output [$cell getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                if {[llength [[$output getNet] getBTerms]]} {
+                    lappend lines none
+                }
+                foreach load [[$output getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set load_name [[$load getInst] getName]
+                    lappend lines [expr {[dict exists $members $load_name] ? [dict get $members $load_name] : "none"}]
+                }
+            }
+            set lines [lsort -unique $lines]
+            set delay_line [lindex $lines 0]
+            if {[llength $lines] != 1 || $delay_line eq "none"} continue
+
+            dict set members [$cell getName] $delay_line
+            lappend next $cell
+            lassign [dict get $channels $delay_line] left bottom right top
+            set box [$cell getBBox]
+            if {[$box yMin] < $bottom || [$box yMax] > $top || [$box xMin] < $left || [$box xMax] > $right} {
+                set x [expr {min(max([$box xMin], $left), $right - [$master getWidth])}]
+                $cell setLocation $x [expr {($bottom + $top) / 2}]
+                incr pulled
+            }
+        }
+    }
+    set frontier $next
+}
+puts "cells pulled into the delay lines' channels: $pulled"
 
 # The port that clocks a register, traced back through clock gates and buffers.
 proc clock_port {iterm} {
