@@ -598,8 +598,8 @@ The flow read its constraints before any wire, so it picked a register
 whose arrival lay away from the mean, and read the port paths up to
 0.136 ns of setup and 0.042 ns of hold off sign-off.
 The stages after the clock tree now read the constraints again once their
-parasitics are in place, on the global routes and on each extraction, and
-read the parasitics once more after them.
+parasitics are in place, on the global routes and on each extraction, set
+the clocks propagated again and read the parasitics once more after them.
 
 ``make timing-agreement`` times the final layout with the flow's own
 settings in every mode and compares each endpoint's slack with sign-off's,
@@ -651,6 +651,36 @@ release 2.0's tree, where the single model had been 43 to 115 ps early at
 the slow corner.
 ``make clock-estimate`` compares the tree stage's mean arrival of each
 region with the final extraction's at both corners and fails beyond 50 ps.
+
+Global and detailed routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 lost 0.42 ns of setup between the global routes after repair
+and the detailed routes, all on the paths into the delay lines' read
+pointers and read enables.
+The placer had left the pointer registers and the logic that computes
+their next value partly in the centre band and partly under the macros, so
+each bit left its channel through a gap and came back through another.
+Weak gates, such as an sg13g2_xnor2_1, drove these nets of up to 0.2 pF,
+and the global routes read them 20 to 30% lighter than the extraction did.
+
+Placement now moves each delay line's read and write pointers and read and
+write enables into the middle of its channel, and then pulls into the
+channel every cell whose loads are all registers of that channel or cells
+already pulled, without a port among its loads.
+Only the named registers and combinational cells move, never another
+register, so a keyer's ``DELAY`` register stays in the centre band.
+Legalization places them in the channel's rows, and the scan chains are
+stitched afterwards, so each moved register joins the chain of its place.
+Each macro input still comes from a register of its own channel.
+On release 2.0's tree the same move took the global routes after repair to
+-0.015 ns and the detailed routes to +0.091 ns.
+
+The global routes' layer capacitance is also scaled by corner as the
+extraction is, so that the repair on the global routes sees the slow
+corner's loads.
+The layer table is fitted to the nominal extraction, which ``make
+correlation`` reads, so the scale is not counted twice.
 
 Scan
 ----
