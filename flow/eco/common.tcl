@@ -234,3 +234,36 @@ proc hold_trunk_wires {with_patches {skip {}}} {
         dict set ::held $name encoded [wire_entries $net]
     }
 }
+
+# The resizer counts antenna diodes as loads, which sign-off does not. A net of eight loads and two diodes read
+# as a fanout violation, took a new sg13g2_buf_1 before six of its loads, and that buffer drove 0.209 pF once
+# routed and cost a read enable path 0.81 ns. Nets over the library's fanout limit of 8 only by their diodes
+# are held from the round's electrical repair.
+proc hold_diode_fanout_nets {} {
+    set held {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        set loads 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                incr diodes
+            } else {
+                incr loads
+            }
+        }
+        if {$diodes > 0 && $loads <= 8 && $loads + $diodes > 8} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "nets over the fanout limit only by antenna diodes, held from repair: [llength $held]"
+    return $held
+}
+
+proc release_held_nets {nets} {
+    foreach net $nets {
+        $net setDoNotTouch 0
+    }
+}

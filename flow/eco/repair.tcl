@@ -8,7 +8,9 @@ global_route -start_incremental
 # it inserted drove 474 fF once routed.
 estimate_parasitics -placement
 read_corner_parasitics $route_dir
+set diode_nets [hold_diode_fanout_nets]
 repair_design_with_test_pins
+release_held_nets $diode_nets
 incr buffered [buffer_long_wires [electrical_violations]]
 
 # The loads keep their net, so its extracted wire stays with the buffer that now drives it.

@@ -185,7 +185,9 @@ if {[llength $routed_electrical]} {
     incr buffered [buffer_long_wires $routed_electrical]
     set test_pins [get_ports {scan_en test_mode}]
     unset_case_analysis $test_pins
+    set diode_nets [hold_diode_fanout_nets]
     repair_design
+    release_held_nets $diode_nets
     set_case_analysis 0 $test_pins
     set moved [place_changed_cells $masters]
     foreach name [trunk_nets_beside [dict keys $held] $moved] {
