@@ -341,3 +341,30 @@ The record of each run that decided something is named in the last column.
      - 0
      - 702,305
      - Release 2.0
+   * - Trial of 87acf5d, revision 0.1.3 and the trunk model
+     - final stage
+     - -0.916
+     - -26.310
+     - +0.052
+     - 0
+     - 0
+     - 694,157
+     - Release 2.1
+   * - First build of 037467e, with the pointer logic in the channels
+     - ECO round
+     - -1.024
+     - -6.330
+     - +0.051
+     - 0
+     - 0
+     - 695,420
+     - Release 2.1
+   * - Release run of release 2.1, clean build of d704978
+     - whole sign-off, failed on parasitics, 90.17 mW
+     - +0.213
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 695,245
+     - Release 2.1
