@@ -40,6 +40,13 @@ and it worked each case through with the plan's own numbers, checking the
 macro figures against the SRAM Liberty files at the slow and fast corners.
 Its figures are derived, not measured, so each row names the run that must
 confirm it.
+Rows DR-51 to DR-58 come from a review of release 2.1's changes to the
+flow.
+That review read only the requirements, the interface document and the
+physical plan with its section on timing agreement, and worked each case
+with the plan's own numbers.
+Its figures are derived, not measured, and each row gives the result of
+release 2.1's release run, whose sign-off failed on one open net.
 
 .. list-table::
    :header-rows: 1
@@ -645,3 +652,186 @@ confirm it.
        1.25 times the peak workload at 148.5 MHz on the final layout.
        In the release run electromigration reached 47.3% and the static
        drop 0.420% on ``VDD``.
+   * - DR-51
+     - moderate
+     - The trunk model takes 1.10 times the leaf model's capacitance at both
+       corners (0.1478 against 0.1344 fF/um slow, 0.1162 against 0.1056 fF/um
+       fast). The slow corner needed it, but on release 2.0's tree the single
+       model already read the fast means within 0.032 ns, and the new model
+       reads them only within 43 ps. The fast hold plan (each channel 0 to
+       0.10 ns after the centre band) and the fast lead are held on this
+       estimate alone, and make clock-estimate accepts 50 ps on each region's
+       mean. A channel at the top of the window that reads 50 ps late, beside
+       a centre band that reads 50 ps early, lands 0.20 ns after the centre
+       band. The centre band to channel paths have +0.234 ns of hold with
+       ideal clocks, so they keep +0.034 ns before the derate. The 5% derate
+       costs two centre-band registers about 0.16 ns at the slow corner (about
+       1.576 ns of own branch each, 2.876 ns less a common trunk of 1.3 ns),
+       and scaled
+       by the plan's fast-to-slow ratio of 0.35 it costs about 0.055 ns at the
+       fast corner, which leaves about -0.02 ns.
+     - No change. The tree stage holds the fast window on its estimate as
+       before, and sign-off judges hold. A fit of the fast corner on its own
+       and a narrower window were not built.
+     - Sign-off hold slack at the fast corner in every mode on the final
+       layout, and make clock-estimate on the release build with the channel
+       offsets at the fast corner.
+       In the release run of d704978, not signed off for one open net, sign-off
+       read hold +0.050 ns at the fast corner in every mode, and
+       ``make clock-estimate`` failed with the fast means up to 0.049 ns
+       early in the estimate. Each channel trailed the centre band by 0.049
+       to 0.081 ns at the fast corner on the final extraction.
+   * - DR-52
+     - moderate
+     - The move puts each delay line's pointers and enables in the middle of its
+       channel, where they drive the macro address and enable pins over a short
+       wire. The fast lead floor of 0.35 ns rests on the trial, where the macro
+       input hold slack was the fast lead less 0.24 ns (+0.192 ns at 0.434 ns),
+       measured while part of these registers stood in the centre band and
+       reached the pins through the gaps. The macro's fast hold reaches 0.64 ns
+       on the address pins, against 0.46 ns on data and 0.49 ns on the enables.
+       If the trial's 0.24 ns came from a data pin, a short path into an address
+       pin has up to 0.18 ns less, and 0.35 less 0.24 less 0.18 ns gives
+       -0.07 ns at the floor, with no delay cell planned at the macros. The lead
+       is also outside make clock-estimate, which compares region means only,
+       so an estimate error of the size in DR-51 takes from it unchecked.
+     - No change. The tree stage of the release run estimated fast leads of
+       0.430 to 0.585 ns and macro input hold of +0.192 to +0.345 ns at the
+       fast corner, so no pair lay near the floor.
+     - Sign-off hold slack at every macro input at both corners in every mode on
+       the final layout, read against the pair leads of clock_arrival.txt.
+       In that run sign-off's ``macros`` and ``slack`` checks passed, with hold
+       +0.050 ns at the fast corner over every endpoint, the macro inputs
+       included.
+   * - DR-53
+     - minor
+     - The tightest register port crossing, from the register port through the
+       commit logic into the delay lines' read enables, had +0.539 ns of its
+       6.734 ns bound at the trial's clock tree stage. The commit logic serves
+       every delay line and stays in the centre band, while the read enables now
+       go to the middle of their channels. From the settings group's centre at
+       (907, 638) to the program channel's middle at (339, 1250), through the
+       gap at x 703 to 813 um, the route is about 149 plus 593 plus 419, or
+       1,160 um, which is about 0.19 pF at 0.168 fF/um. Nets of that size lost
+       0.42 ns between global and detailed routes in release 2.0, which would
+       leave about +0.12 ns on the crossing. If the bound counts the data path
+       alone, the channel's later clock, which helps the settings paths into the
+       same registers by 0.20 ns, does not help it.
+     - No change. Sign-off's crossings check judges each bound on the final
+       layout.
+     - Sign-off check of the register port crossing bounds in func, bist and
+       shift at the slow corner on the final layout.
+       In that run sign-off's ``crossings`` check passed 11 of 11.
+   * - DR-54
+     - moderate
+     - The chains are stitched by placement after global placement, and the plan
+       does not say whether that comes before or after the new move. Each delay
+       line moves about 20 registers (two 8-bit pointers for its 256-word macros
+       and the enables), so about 120 over six lines. If the chains are stitched
+       first, each moved register keeps its centre-band neighbours and adds two
+       scan nets of up to about 1,160 um through a gap, up to 240 in all, and
+       the plan records that doubling the nets through the gaps overflowed the
+       channels before. Shift hold also changes. A hop from a centre-band
+       register into a channel register is captured 0 to 0.10 ns later at the
+       fast corner, or up to 0.20 ns with the tolerance of DR-51, on top of the
+       50 ps hold uncertainty. Its only delay is its wire, which is at least the
+       macro height of 137 um plus the 20 um blockage at the channel's mouth.
+     - The chains are stitched after the move, as the plan now says, so a
+       moved register joins the chain of its place.
+     - Sign-off hold slack at the fast corner in shift mode on the final layout,
+       the scan shift simulation through every chain on the final netlist, and
+       the global-route overflow in the gaps.
+       In that run ``make scan-shift`` passed on chains of 745 and 746
+       registers and 62 on chain 7, and sign-off timed ``shift`` with setup
+       +0.834 ns and hold +0.050 ns.
+   * - DR-55
+     - moderate
+     - The hand-off timing model is now built on Liberty revision 0.1.3, the
+       flow platform's, while the kit's own files are revision 0.1.4. On release
+       2.0's final layout 0.1.4 read setup 0.22 ns worse on average over the 200
+       worst endpoints and up to 0.34 ns worse on the keyers' fill paths, the
+       class that was worst at the trial (-0.042 ns). A chip timed with the
+       kit's files around a block model of 0.1.3 mixes two revisions. The port
+       budgets reference a register that the constraints pick from the
+       parasitics present when they are read, so a hand-off SDC that keeps the
+       query picks another register when it is read without the block's final
+       SPEF, and that choice moved the port paths by up to 0.136 ns of setup and
+       0.042 ns of hold before. The interface document gives the budgets
+       against the clk edge and does not say that this edge is the clock at
+       that register, which arrived 2.876 to 3.076 ns after the port at the slow
+       corner in release 1.3. The SPEF is the nominal extraction scaled by
+       1.12 at the slow corner and 0.88 at the fast corner, and a slow-corner
+       file that a chip flow scales again carries 1.12 times 1.12, or 1.254
+       times the nominal capacitance.
+     - The hand-off document gives revision 0.1.3 for the timing models. The
+       views' constraints are written in a session that reads the final SPEF
+       before them, so the reference pin is picked on the final parasitics.
+       The SPEF files are scaled and named by corner, as the hand-off document
+       says.
+     - Timing of the block from its hand-off netlist, SDC and SPEF with the
+       named Liberty revision at both corners, matching sign-off's port slacks
+       within 20 ps.
+       In that run ``make check-views`` passed its 27 checks and
+       ``make timing-agreement`` found the flow within 1.7 ps of sign-off on
+       the 200 worst endpoints of every check.
+   * - DR-56
+     - moderate
+     - A channel has about 13 rows (60 um less one 3.78 um row of halo at each
+       pin edge) along 702.83 um less 20 um of blockage at each mouth, about
+       33,500 um2 for an outer column and 32,600 um2 for the middle one. It
+       already holds the write, capture, pointer and BIST registers, their clock
+       cells and a spare group of up to 48 by 45 um at its middle, which is
+       where the move sends the pointers. The plan gives neither the channel's
+       fill nor the count of cells pulled, and the pull follows loads backwards
+       without a limit. A keyer's active DELAY register, 9 bits that feed only
+       its delay line's read-pointer logic, qualifies with its swap mux. The
+       shadow DELAY bits, which also feed the register port's read data, then
+       gain a branch into the channel, which is a net from the centre band with
+       a new detour, against the plan's statement. The rule pulls no cell that
+       drives a macro pin, so each macro input still comes from a channel
+       register. Pulled registers take the channel's arrival, 0.20 ns later at
+       the slow corner, which their paths back to the centre band absorb within
+       +1.267 ns.
+     - The pull takes only combinational cells besides the named registers,
+       as the plan now says, so no ``DELAY`` register moves. No check of the
+       channels' utilization was added.
+     - Placed channel utilization, global-route overflow in the channels and
+       gaps, and macro_input_paths.tcl on the final layout showing no path from
+       the centre band at a macro pin.
+       In that run placement pulled 85 cells into the channels, legalization
+       and the global routes had no overflow, and sign-off's ``placement``
+       and ``routing`` checks passed.
+   * - DR-57
+     - minor
+     - The global routes' layer capacitance is now scaled by 1.12 at the slow
+       corner and 0.88 at the fast corner, but the layer table was fitted to the
+       kit's extraction of a42feab, and the plan does not say whether that
+       extraction was nominal or already scaled. Fitted to a slow-corner file,
+       the slow global routes read 1.12 times 1.12, or 1.254 times nominal, and
+       the repair on them adds buffers and area that the layout does not need.
+       Fitted to the nominal file, the scale is right, but release 2.0's
+       weak-gate nets into the read pointers read 20 to 30% light, so 1.12
+       leaves them 7 to 16% light (1.20/1.12 and 1.30/1.12). The gain reported
+       for release 2.1 therefore rests on the move rather than on the scale.
+     - The plan now names the nominal extraction, which ``make correlation``
+       fits. The fit was not repeated at each corner.
+     - make correlation on the release build at both corners, and the setup
+       difference between global and detailed routes on the paths into the
+       delay lines.
+       In that run the slow extraction gave the nets through a gap a median
+       1.11 times the global routes' estimate, against 1.24 in release 2.0.
+   * - DR-58
+     - minor
+     - make timing-agreement compares the 200 worst endpoints of each side for
+       setup at the slow corner and hold at the fast corner. The requirements
+       also set hold at the slow corner, and the port paths, where the reference
+       pin had moved readings by up to 0.136 ns, and the crossing bounds may lie
+       outside the 200 worst. A difference there stays unseen. Each re-read of
+       the constraints must also restore the clock settings that the stage makes
+       after reading them, and the plan names only the parasitics.
+     - No change to the check. Its scope is listed among what was not
+       checked. Each read of the constraints sets the clocks propagated again
+       before the parasitics are read.
+     - make timing-agreement on the final layout with the added endpoints.
+       In that run ``make timing-agreement`` passed, 5 of 5 checks within
+       20 ps.

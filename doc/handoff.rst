@@ -6,6 +6,7 @@ the views that the chip's flow reads: an abstract, the netlist, parasitics,
 a timing model for each corner and the constraints of each mode.
 The views handed over are those of release 2.0, which runs ``clk`` at
 148.5 MHz and carries revision 1 in its RTL.
+They are built by ``make signoff`` from commit 4a72fe4.
 ``make -C flow all`` builds the final layout in ``build/final`` and the
 views in ``build/views``, and ``make signoff`` runs the same build before it
 signs them off.
@@ -86,7 +87,34 @@ Corners
 Setup is closed at the slow corner, and hold at the slow and fast corners.
 The kit's extraction rules are nominal only, so the slow and fast
 parasitics scale the extracted capacitance.
+The SPEF files are already scaled, so the chip's timer reads each at its
+own corner with no further scale.
 The SRAM's fast view is characterized at -55 C.
+
+Sources against sign-off
+------------------------
+
+The parasitics are the final stage's extraction, OpenRCX with the kit's
+rules in ``libs.tech/librelane/openrcx``.
+Sign-off extracts the final layout with the same rules and scales, and on
+release 2.0's final layout its three SPEF files equal the flow's apart from
+their date line.
+
+Release 2.0's timing models were written with the kit's standard-cell
+Liberty files, revision 0.1.4, and the kit's SRAM Liberty files.
+Sign-off times the standard cells with the flow platform's files
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), revision 0.1.3, whose pin
+capacitances and tables differ.
+On release 2.0's final layout, revision 0.1.4 read setup 0.22 ns worse than
+sign-off on average over the 200 worst endpoints, and up to 0.34 ns, and
+hold at the fast corner up to 0.046 ns worse, the most on the output ports,
+so release 2.0's models are pessimistic against its sign-off.
+The flow now writes the models with revision 0.1.3, as sign-off reads, and
+``make timing-agreement`` compares the flow's slack of the final layout
+with sign-off's.
+Release 2.1, whose views the flow of the current commit writes, is not yet
+signed off (``runs/release_2_1.rst``), so the views handed over stay
+release 2.0's.
 
 Each timing model is written in a session that loads its own corner alone.
 With several corners loaded, the fast model takes the slow corner's

@@ -344,6 +344,9 @@ After routing, the round counts slew, capacitance and fanout on its own
 extraction at the sign-off limits, repairs what it finds with no margin,
 routes the changed nets again and counts once more on the final
 extraction.
+The resizer counts antenna diodes as loads, which sign-off does not, so the
+round holds every net that exceeds the fanout limit of 8 only by its diodes
+from its electrical repairs.
 
 Speed grade of 148.5 MHz
 ------------------------
