@@ -178,7 +178,7 @@ clock-estimate:
 	    --report $(REPORTS)/clock_estimate.txt
 
 check-clock-estimate-faults:
-	WORK=$(REPORTS)/clock_estimate_bad tests/clock_estimate/run.sh $(CTS_DIR)/clock_arrival.txt $(FINAL_DIR)/clock_arrival.txt
+	WORK=$(REPORTS)/clock_estimate_bad tests/clock_estimate/run.sh
 
 # wire resistance and capacitance per layer, fitted to the extraction of the routed layout
 correlation:
@@ -193,8 +193,8 @@ FORCE:
 # Every step runs to its end and records its result, so that one failure hides no other. The benches and their
 # mutants run beside the flow, the checks of the placed design follow placement, and those of revision 1 follow
 # its synthesis.
-CI_STEPS := bench delay-line-proof clock-gate-proof place early check-floorplan check-faults scan-shift reset-xcheck \
-    bist-netlist check-own-faults
+CI_STEPS := bench delay-line-proof clock-gate-proof check-clock-estimate-faults place early check-floorplan check-faults \
+    scan-shift reset-xcheck bist-netlist check-own-faults
 AFTER_PLACE := early check-floorplan check-faults scan-shift reset-xcheck bist-netlist check-own-faults
 
 ci:

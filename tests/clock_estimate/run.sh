@@ -1,8 +1,11 @@
 #!/bin/bash
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-estimate=${1:-build/cts/clock_arrival.txt}
-extraction=${2:-build/final/clock_arrival.txt}
+
+# The clean tables are release 2.0's tree, timed by the flow at the tree stage (estimate_tree_parasitics) and on
+# its final extraction, so that the faults judge the check and not the figures of the layout at hand.
+estimate=${1:-tests/cases/clock_estimate/estimate.txt}
+extraction=${2:-tests/cases/clock_estimate/extraction.txt}
 work=${WORK:-build/reports/clock_estimate_bad}
 
 for table in "$estimate" "$extraction"; do
