@@ -76,7 +76,7 @@ own-checks: scan-shift reset-xcheck bist-netlist
 # the whole sign-off
 # A clean build to GDS and its views, the whole sign-off with its figures recorded in runs/signoff.csv, and the
 # project's own checks on the final layout, each with its bad inputs. Every step runs and records its result.
-SIGNOFF_STEPS := signoff-run timing-agreement check-timing-agreement-faults clock-estimate check-clock-estimate-faults \
+SIGNOFF_STEPS := signoff-run timing-agreement check-timing-agreement-faults liberty-revision clock-estimate check-clock-estimate-faults \
     scan-shift reset-xcheck bist-netlist check-own-faults electromigration check-electromigration-faults clock-trunk \
     check-trunk-faults check-views check-views-faults density check-density-faults reports check-reports-faults
 SIGNOFF_RESULTS := build/signoff/steps
@@ -166,6 +166,22 @@ timing-agreement:
 
 check-timing-agreement-faults:
 	WORK=$(REPORTS)/agreement_bad tests/timing_agreement/run.sh $(ENDPOINTS) $(SIGNOFF_DIR)/timing
+
+# The final layout timed with the kit's standard-cell Liberty revision 0.1.4 beside sign-off's 0.1.3, a figure
+# for chips built on the newer revision, without a limit.
+.PHONY: liberty-revision
+
+KIT_CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+liberty-revision:
+	@mkdir -p $(ENDPOINTS)_0_1_4
+	for mode in func bist shift; do \
+	    CELL_LIBERTY=$(KIT_CELL_LIBERTY) INPUT=$(FINAL_DIR)/final.odb SPEF=$(FINAL_DIR) MODE=$$mode \
+	        OUTPUT=$(ENDPOINTS)_0_1_4/$$mode.tsv openroad -exit -no_init -no_splash -threads 4 \
+	        scripts/reports/endpoint_slacks.tcl > $(ENDPOINTS)_0_1_4/$$mode.log 2>&1 \
+	        || { tail -n 5 $(ENDPOINTS)_0_1_4/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/reports/liberty_revision.py $(ENDPOINTS) $(ENDPOINTS)_0_1_4 --report $(REPORTS)/liberty_revision.txt
 
 # the tree stage's estimated clock arrival of each region against the final extraction's
 .PHONY: clock-estimate check-clock-estimate-faults

@@ -6,6 +6,9 @@ set top donousa_me
 # The kit's own revision 0.1.4 has other pin capacitances and tables and read release 2.0's final layout
 # 0.09 ns below sign-off on the same parasitics.
 set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+if {[info exists ::env(CELL_LIBERTY)]} {
+    set cell_liberty $::env(CELL_LIBERTY)
+}
 
 # timing views, slow corner first
 define_corners slow fast
