@@ -76,9 +76,10 @@ own-checks: scan-shift reset-xcheck bist-netlist
 # the whole sign-off
 # A clean build to GDS and its views, the whole sign-off with its figures recorded in runs/signoff.csv, and the
 # project's own checks on the final layout, each with its bad inputs. Every step runs and records its result.
-SIGNOFF_STEPS := signoff-run timing-agreement check-timing-agreement-faults liberty-revision clock-estimate check-clock-estimate-faults \
-    scan-shift reset-xcheck bist-netlist check-own-faults electromigration check-electromigration-faults clock-trunk \
-    check-trunk-faults check-views check-views-faults density check-density-faults reports check-reports-faults
+SIGNOFF_STEPS := signoff-run timing-agreement check-timing-agreement-faults liberty-revision clock-estimate \
+    check-clock-estimate-faults extracted-nets check-extracted-nets-faults scan-shift reset-xcheck bist-netlist \
+    check-own-faults electromigration check-electromigration-faults clock-trunk check-trunk-faults check-views \
+    check-views-faults density check-density-faults reports check-reports-faults
 SIGNOFF_RESULTS := build/signoff/steps
 
 # each step with its log and result
@@ -195,6 +196,17 @@ clock-estimate:
 
 check-clock-estimate-faults:
 	WORK=$(REPORTS)/clock_estimate_bad tests/clock_estimate/run.sh
+
+# the final stage's parasitics, every net whole with all its pins
+.PHONY: extracted-nets check-extracted-nets-faults
+
+extracted-nets:
+	@mkdir -p $(REPORTS)
+	python3 scripts/reports/extracted_nets.py --netlist $(FINAL_DIR)/final.v --report $(REPORTS)/extracted_nets.txt \
+	    $(FINAL_DIR)/slow.spef $(FINAL_DIR)/typ.spef $(FINAL_DIR)/fast.spef
+
+check-extracted-nets-faults:
+	WORK=$(REPORTS)/extracted_nets_bad tests/extracted_nets/run.sh $(FINAL_DIR)
 
 # wire resistance and capacitance per layer, fitted to the extraction of the routed layout
 correlation:

@@ -106,7 +106,9 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha1
 	$(call openroad_stage,$(BUILD)/route/route.odb,eco)
 
 # The final database, its DEF, netlist and parasitics, and the GDS streamed from the DEF with the kit's layouts.
-$(BUILD)/final/inputs.sha1: $(BUILD)/eco/eco.odb $(ROOT)/flow/final.tcl $(ROOT)/flow/stream.py $(POST_PLACE_SCRIPTS) FORCE
+# The stage mends the nets that its own extraction does not join, with the ECO round's procedures.
+$(BUILD)/final/inputs.sha1: $(BUILD)/eco/eco.odb $(ROOT)/flow/final.tcl $(ROOT)/flow/eco/common.tcl \
+    $(ROOT)/scripts/reports/extracted_nets.py $(ROOT)/flow/stream.py $(POST_PLACE_SCRIPTS) FORCE
 	$(call hash_inputs,)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha1

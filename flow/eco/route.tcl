@@ -148,25 +148,9 @@ proc route_changed_nets {} {
 
 set markers_left [route_changed_nets]
 
-# Slew, capacitance and fanout on the routed layout's own extraction. Extraction in this session drops the
-# router's patches, so every wire is copied to its net's global wire first and back afterwards. The
-# extracted network is dropped after the count, since the database goes on without it.
-set copied {}
-foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL"} continue
-    if {[$net getGlobalWire] ne "NULL"} {
-        error "net [$net getName] has a global wire already"
-    }
-    [odb::dbWire_create $net 1] append [$net getWire]
-    lappend copied $net
-}
-extract_corners $out_dir
-foreach net $copied {
-    set copy [$net getGlobalWire]
-    odb::dbWire_destroy [$net getWire]
-    [odb::dbWire_create $net] append $copy
-    odb::dbWire_destroy $copy
-}
+# Slew, capacitance and fanout on the routed layout's own extraction. The extracted network is dropped
+# after the count, since the database goes on without it.
+extract_keeping_wires $out_dir
 set routed_electrical [electrical_violations]
 $block destroyParasitics [$block getNets]
 puts "electrical violations at the sign-off limits on the routed layout: [llength $routed_electrical]"

@@ -1,63 +1,3 @@
-# The items of a net's wire as the decoder gives them, with the junction ids of points and vias. The decoder
-# gives no patch rectangle in Tcl, so patches are read from the raw entries, in order.
-proc wire_items {net} {
-    set wire [$net getWire]
-    set rectangles {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-        if {([$wire getOpcode $index] & 0x1f) == 0x0e} {
-            lappend rectangles [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
-        }
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set items {}
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        switch $opcode \
-            $odb::dbWireDecoder_PATH {
-                set layer [$decoder getLayer]
-                set rule NULL
-                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
-                    $decoder next
-                    set rule [$decoder getRule]
-                }
-                lappend items [list path $layer $rule]
-            } $odb::dbWireDecoder_JUNCTION {
-                set junction [$decoder getJunctionValue]
-                set layer [$decoder getLayer]
-                set rule NULL
-                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
-                    $decoder next
-                    set rule [$decoder getRule]
-                }
-                if {[$decoder next] == $odb::dbWireDecoder_POINT_EXT} {
-                    set point [$decoder getPoint_ext]
-                    lappend items [list junction_extension $junction [lindex $point 2] $rule $layer [lrange $point 0 1]]
-                } else {
-                    lappend items [list junction $junction $rule $layer [$decoder getPoint]]
-                }
-            } $odb::dbWireDecoder_POINT {
-                lappend items [list point [$decoder getPoint] [$decoder getJunctionId]]
-            } $odb::dbWireDecoder_POINT_EXT {
-                lappend items [list point [$decoder getPoint_ext] [$decoder getJunctionId]]
-            } $odb::dbWireDecoder_VIA {
-                lappend items [list via [$decoder getVia] [$decoder getJunctionId]]
-            } $odb::dbWireDecoder_TECH_VIA {
-                lappend items [list tech_via [$decoder getTechVia] [$decoder getJunctionId]]
-            } $odb::dbWireDecoder_RECT {
-                set rectangles [lassign $rectangles rectangle]
-                lappend items [list rectangle $rectangle]
-            } $odb::dbWireDecoder_ITERM {
-                lappend items [list iterm [$decoder getITerm]]
-            } $odb::dbWireDecoder_BTERM {
-                lappend items [list bterm [$decoder getBTerm]]
-            } default {
-                error "wire opcode $opcode of [$net getName] is not handled"
-            }
-    }
-    rename $decoder ""
-    return $items
-}
-
 # The tree builder hangs dummy inverters on some trunk nets to balance them, and the tree stage took those
 # nets for leaf nets. Each clock net whose loads are only buffers, clock gates and such dummies gets the
 # trunk rule here, and is routed afresh with the others below.
