@@ -688,11 +688,92 @@ correlation`` reads, so the scale is not counted twice.
 Scan
 ----
 
-Eight chains are stitched by placement.
+Eight chains are stitched by placement, on legal places after the moves
+into the delay lines' channels.
 Chains 0 to 6 hold the ``clk`` domain in seven slices of the core from west
-to east, with equal lengths, and chain 7 holds the ``reg_clk`` domain.
-No chain crosses a clock, so no lockup latch is needed, and no chain ends on
-a synchronizer's first stage.
+to east, of 745 or 746 registers each, and chain 7 holds the 62 registers
+of the ``reg_clk`` domain.
+No chain crosses a clock, so no lockup latch is needed.
+No chain ends on a synchronizer's first stage, on a register that captures
+a macro's read data, or on a register without a reset.
+
+Order of a chain
+~~~~~~~~~~~~~~~~
+
+A slice reaches from the channels of the south band through the centre band
+to the channels of the north band.
+A scan wire between a channel and the centre band goes round a macro
+through a gap between the columns, so each chain visits the regions of its
+slice in a fixed plan, and only the hops between the parts of that plan
+join two regions.
+The crossing side of a slice is its west or east side, whichever is nearer
+a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Order
+   * - south channels
+     - one sweep along the channel towards the crossing side
+   * - centre band
+     - an odd number of row bands of about 30 um, each swept the other way
+       from the one below it, from the crossing side, less the top band
+   * - north channels
+     - two row bands, out from the crossing side and back
+   * - top band of the centre band
+     - one sweep from the crossing side
+
+The top band comes last because a chain may not end on a capture register,
+and in some slices the part of a north channel holds nothing else.
+A 2-opt pass then shortens each part, with the chain's end free, and never
+moves a register from one part to another.
+
+A crossing climbs from a channel over its macro to the centre band, at most
+the channel's 59.6 um, the macro's 136.97 um and its halo row of 3.78 um,
+200.3 um in all.
+Both parts meet at the crossing side, so the crossing moves sideways within
+half a slice, 164.2 um of the 328.5 um that is a seventh of the core's
+width.
+A hop within a part steps to a neighbouring row band or along one band, and
+is shorter.
+No hop may therefore exceed 364.6 um, and the placement stage stops on a
+longer hop, or on a chain whose regions do not follow its plan, after its
+macro checks.
+It writes ``scan.txt`` with each chain's clock, register count, scan wire
+and longest hop, the wire measured in Manhattan distance from each Q pin to
+the next register's SCD pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Scan wire
+     - Longest hop
+     - Hops over 200 um
+     - Crossings between a channel and the centre band
+   * - nearest neighbour from the southernmost register
+     - 135,291 um
+     - 693 um
+     - 32
+     - 19
+   * - plan by region
+     - 122,567 um
+     - 299 um
+     - 15
+     - 21
+
+The greedy order's figures are those of the placement of d704978, and the
+plan's are those of the same netlist placed by the current stage.
+The greedy order's longest hop in a ``clk`` chain was 433 to 693 um, and
+in the layout of d704978 one of them doubled the Q load of
+``u_settings.fill_source[7]`` to 0.205 pF, which cost its paths into the
+crosspoint's ``path_word`` registers 0.28 to 0.33 ns between the global and
+the detailed routes.
+Every scan flip-flop has its Q pin 14 um east of its SCD pin, so a hop to
+the west is 28 um longer than the same hop to the east.
+The hops to the west are under half of all hops and carry 61% of the scan
+wire.
 
 Spare cells
 -----------

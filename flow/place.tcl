@@ -133,33 +133,98 @@ proc clock_port {iterm} {
     error "no clock port reaches [[$iterm getInst] getName]"
 }
 
-# Order a chain's registers greedily, each followed by the nearest one left, from the southernmost one.
-proc nearest_order {insts} {
-    set points {}
+# Registers of one region of a slice in row bands, each band swept the other way from the one below it.
+proc serpentine {insts bands west_first} {
+    set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $bottom + 1)}]
+    set keyed {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
-        lappend points [list $x $y $inst]
+        set band [expr {min($bands - 1, ($y - $bottom) * $bands / $height)}]
+        set westward [expr {($band % 2 == 0) != $west_first}]
+        lappend keyed [list $band [expr {$westward ? -$x : $x}] $inst]
     }
-    set points [lsort -integer -index 1 [lsort -integer -index 0 $points]]
-    set order {}
-    lassign [lindex $points 0] x y
-    while {[llength $points]} {
-        set best 0
-        set best_distance inf
-        set index 0
-        foreach point $points {
-            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-            if {$distance < $best_distance} {
-                set best $index
-                set best_distance $distance
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Shorten an order by 2-opt within a window, and by reversing its tail, since the chain's end is free. A move
+# must keep the parts of the plan that each changed hop joins, which confines it to one part.
+proc shorten_order {order parts window} {
+    foreach inst $order {
+        lassign [$inst getLocation] x($inst) y($inst)
+    }
+    set count [llength $order]
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set improved 0
+        for {set i 0} {$i < $count - 2} {incr i} {
+            set a [lindex $order $i]
+            set b [lindex $order $i+1]
+            set last [expr {min($count - 1, $i + $window)}]
+            for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
+                set c [lindex $order $j]
+                set before [expr {abs($x($a) - $x($b)) + abs($y($a) - $y($b))}]
+                set after [expr {abs($x($a) - $x($c)) + abs($y($a) - $y($c))}]
+                set d ""
+                if {$j < $count - 1} {
+                    set d [lindex $order $j+1]
+                    set before [expr {$before + abs($x($c) - $x($d)) + abs($y($c) - $y($d))}]
+                    set after [expr {$after + abs($x($b) - $x($d)) + abs($y($b) - $y($d))}]
+                }
+                if {$after >= $before} continue
+                set joins [list [part_pair $parts $a $b]]
+                set new_joins [list [part_pair $parts $a $c]]
+                if {$d ne ""} {
+                    lappend joins [part_pair $parts $c $d]
+                    lappend new_joins [part_pair $parts $b $d]
+                }
+                if {[lsort $joins] eq [lsort $new_joins]} {
+                    set order [lreplace $order $i+1 $j {*}[lreverse [lrange $order $i+1 $j]]]
+                    set b [lindex $order $i+1]
+                    set improved 1
+                }
             }
-            incr index
         }
-        lassign [lindex $points $best] x y inst
-        lappend order $inst
-        set points [lreplace $points $best $best]
+        if {!$improved} break
     }
     return $order
+}
+
+proc part_pair {parts a b} {
+    return [lsort -integer [list [dict get $parts $a] [dict get $parts $b]]]
+}
+
+# The plan of a slice: its south channels towards the crossing side, the centre band from that side and back to
+# it, then its north channels away from it. The crossing side is the side of the slice nearer a gap, through
+# which the crossings route.
+proc slice_plan {insts regions channels gaps} {
+    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    set west_distance [tcl::mathfunc::min inf {*}[lmap gap $gaps {expr {abs($gap - $west)}}]]
+    set east_distance [tcl::mathfunc::min inf {*}[lmap gap $gaps {expr {abs($gap - $east)}}]]
+    set crossing_west [expr {$west_distance <= $east_distance}]
+
+    set middle [expr {([[$::block getCoreArea] yMin] + [[$::block getCoreArea] yMax]) / 2}]
+    set south {}
+    set north {}
+    foreach region [lsort -unique [lmap inst $insts {dict get $regions $inst}]] {
+        if {$region eq "centre"} continue
+        lassign [dict get $channels $region] left bottom
+        if {$bottom < $middle} {
+            lappend south [list $left $region]
+        } else {
+            lappend north [list $left $region]
+        }
+    }
+    set south [lmap entry [lsort -integer -index 0 $south] {lindex $entry 1}]
+    set north [lmap entry [lsort -integer -index 0 $north] {lindex $entry 1}]
+    if {$crossing_west} {
+        set south [lreverse $south]
+    } else {
+        set north [lreverse $north]
+    }
+    return [list $crossing_west [concat $south centre $north]]
 }
 
 # A chain must not end on a synchronizer's first stage, so such a register moves back along the chain.
@@ -185,6 +250,7 @@ proc scan_chain {chain index} {
         [$register findITerm SCD] connect $net
         set net [[$register findITerm Q] getNet]
     }
+    set registers $chain
 
     # The RTL ties the scan output low, and the chain's last register takes the tie cell's place.
     set scan_out [$::block findBTerm "scan_out\[$index\]"]
@@ -196,8 +262,44 @@ proc scan_chain {chain index} {
     }
     odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
     odb::dbNet_destroy $tied
-    return [llength $chain]
+    return $registers
 }
+
+# Each hop of a chain, from a register's Q pin to the next one's SCD pin, as its Manhattan length in um and
+# the regions that it joins.
+proc scan_hops {chain regions} {
+    set hops {}
+    foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+        set q [[$from findITerm Q] getBBox]
+        set scd [[$to findITerm SCD] getBBox]
+        set length [expr {(abs(([$q xMin] + [$q xMax] - [$scd xMin] - [$scd xMax]) / 2.0)
+            + abs(([$q yMin] + [$q yMax] - [$scd yMin] - [$scd yMax]) / 2.0)) / $::dbu}]
+        lappend hops [list $length [$from getName] [$to getName] [dict get $regions $from] [dict get $regions $to]]
+    }
+    return $hops
+}
+
+# Stop on a hop over the bound, or on regions visited out of the plan's order.
+proc check_chain {index chain regions plan bound} {
+    set visited [list [dict get $regions [lindex $chain 0]]]
+    foreach hop [scan_hops $chain $regions] {
+        lassign $hop length from to from_region to_region
+        if {$length > $bound} {
+            error [format "scan chain %d: hop of %.1f um from %s to %s exceeds the bound of %.1f um" \
+                $index $length $from $to $bound]
+        }
+        if {$to_region ne $from_region} {
+            lappend visited $to_region
+        }
+    }
+    if {$visited ne $plan} {
+        error "scan chain $index visits $visited, not its plan $plan"
+    }
+}
+
+# Legalize before stitching, so that the scan order, its plan and its bound hold on the places that the later
+# stages keep.
+detailed_placement
 
 # scan chains, stitched by placement
 set core_registers {}
@@ -221,14 +323,89 @@ foreach inst $core_registers {
 }
 set core_registers [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
 set count [llength $core_registers]
-set report [open $out_dir/scan.txt w]
-for {set index 0} {$index < $core_chains} {incr index} {
-    set first [expr {$index * $count / $core_chains}]
-    set last [expr {($index + 1) * $count / $core_chains - 1}]
-    puts $report "chain $index clk [scan_chain [nearest_order [lrange $core_registers $first $last]] $index]"
+
+# the region of each register, a delay line's channel or the centre band
+set channels [channel_boxes]
+set regions [dict create]
+foreach inst [concat $core_registers $port_registers] {
+    lassign [$inst getLocation] x y
+    dict set regions $inst [clock_region $channels $x $y]
 }
-puts $report "chain 7 reg_clk [scan_chain [nearest_order $port_registers] 7]"
-close $report
+
+# the gaps between the columns, where the nets between a channel and the centre band pass
+set columns [lsort -integer -index 0 -unique [lmap box [dict values $channels] {list [lindex $box 0] [lindex $box 2]}]]
+set gaps {}
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+    lappend gaps [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+}
+
+# The bound on a hop, from the floorplan as the physical plan derives it: a crossing climbs the channel, the macro
+# and its halo row, and moves sideways by at most half a slice.
+set channel_height [tcl::mathfunc::max {*}[lmap box [dict values $channels] {expr {[lindex $box 3] - [lindex $box 1]}}]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_height [[$inst getMaster] getHeight]
+        break
+    }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set climb [expr {$channel_height + $macro_height + $row_height}]
+set slice_width [expr {([[$block getCoreArea] xMax] - [[$block getCoreArea] xMin]) / $core_chains}]
+set scan_hop_bound [expr {($climb + $slice_width / 2) / double($dbu)}]
+
+# Row bands of about 30 um in the centre band, an odd number, so that every band but the top one ends on the
+# crossing side. The top band follows the north channels, since a chain may not end on a capture register, and
+# the part of a channel in some slices holds nothing else.
+set band_height [expr {30 * $dbu}]
+set chains {}
+set plans {}
+for {set index 0} {$index < $core_chains} {incr index} {
+    set slice [lrange $core_registers [expr {$index * $count / $core_chains}] [expr {($index + 1) * $count / $core_chains - 1}]]
+    lassign [slice_plan $slice $regions $channels $gaps] crossing_west plan
+    set centre [lsearch -exact $plan centre]
+    set order {}
+    set top_band {}
+    set parts [dict create]
+    foreach region $plan {
+        set members [lmap inst $slice {expr {[dict get $regions $inst] eq $region ? $inst : [continue]}}]
+        if {$region eq "centre"} {
+            set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+            set span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set bands [expr {max(3, 2 * int($span / (2.0 * $band_height)) + 1)}]
+            set centre_order [serpentine $members $bands $crossing_west]
+            if {$centre < [llength $plan] - 1} {
+                set bottom [tcl::mathfunc::min {*}$ys]
+                set top_band [lmap inst $centre_order {
+                    expr {([lindex [$inst getLocation] 1] - $bottom) * $bands / ($span + 1) == $bands - 1 ? $inst : [continue]}
+                }]
+                set centre_order [lmap inst $centre_order {expr {$inst in $top_band ? [continue] : $inst}}]
+            }
+            lappend order {*}$centre_order
+        } elseif {[lsearch -exact $plan $region] < $centre} {
+            lappend order {*}[serpentine $members 1 [expr {!$crossing_west}]]
+        } else {
+            lappend order {*}[serpentine $members 2 $crossing_west]
+        }
+        foreach inst $members {
+            dict set parts $inst [lsearch -exact $plan $region]
+        }
+    }
+    if {[llength $top_band]} {
+        lappend order {*}$top_band
+        foreach inst $top_band {
+            dict set parts $inst [llength $plan]
+        }
+        lappend plan centre
+    }
+    lappend chains $index clk [scan_chain [shorten_order $order $parts 300] $index]
+    dict set plans $index $plan
+}
+set parts [dict create]
+foreach inst $port_registers {
+    dict set parts $inst 0
+}
+lappend chains 7 reg_clk [scan_chain [shorten_order [serpentine $port_registers 2 1] $parts 300] 7]
+dict set plans 7 centre
 
 # Spare cells for metal-only changes stand in groups beside the logic that a functional change would most likely
 # touch, and in each delay line's channel. Every input is tied low and every output is left open. The cells and
@@ -419,6 +596,18 @@ if {[string trim $setup_report] ne ""} {
     puts $setup_report
     error "check_setup found unconstrained or unclocked timing"
 }
+
+# Scan chains on the final places, held to the bound and the plan. The check stands after the macro checks, so
+# that a broken floorplan stops there first.
+set report [open $out_dir/scan.txt w]
+puts $report [format "hop bound %.1f um" $scan_hop_bound]
+foreach {index clock chain} $chains {
+    check_chain $index $chain $regions [dict get $plans $index] $scan_hop_bound
+    set lengths [lmap hop [scan_hops $chain $regions] {lindex $hop 0}]
+    puts $report [format "chain %d %s %d registers, wire %.0f um, longest hop %.1f um, regions %s" $index $clock \
+        [llength $chain] [tcl::mathop::+ {*}$lengths] [tcl::mathfunc::max {*}$lengths] [dict get $plans $index]]
+}
+close $report
 
 write_db $out_dir/place.odb
 write_verilog $out_dir/place.v
