@@ -105,9 +105,11 @@ flow_fault() {
     return 1
 }
 
-# The two placement runs take minutes, so they start first.
+# The three placement runs take minutes, so they start first.
 flow_fault unconstrained_endpoint place "check_setup found unconstrained" \
     $faults/unconstrained_endpoint.patch build/pdn/pdn.odb > $work/unconstrained_endpoint.result &
+flow_fault scan_hop_bound place "scan chain [0-9]: hop of [0-9.]+ um .* exceeds the bound" \
+    $faults/scan_hop_bound.patch build/pdn/pdn.odb > $work/scan_hop_bound.result &
 flow_fault overlapping_macro place "macros .* overlap" \
     $faults/overlapping_macro.tcl build/pdn/pdn.odb > $work/overlapping_macro.result &
 flow_fault unmatched_constraint floorplan "port 'out_vaild' not found" \
