@@ -348,6 +348,18 @@ The resizer counts antenna diodes as loads, which sign-off does not, so the
 round holds every net that exceeds the fanout limit of 8 only by its diodes
 from its electrical repairs.
 
+The final stage extracts the layout and checks that every net of two or
+more pins has one resistor network in each corner's SPEF, joining all its
+pins.
+The detailed router writes each segment of a wire as a path of its own, and
+the extractor leaves apart two collinear pieces of one net that meet end to
+end in separate paths, so a connected route can extract as two networks.
+The stage encodes such pieces again as one path through all their points,
+which leaves the metal as it is, and extracts again.
+A net that still does not extract whole is routed again with the trunk
+wires held as in the ECO round, and the stage stops if any net is left.
+``make extracted-nets`` repeats the check on the final SPEF files.
+
 Speed grade of 148.5 MHz
 ------------------------
 
