@@ -35,21 +35,7 @@ if ! judge clean > "$work/clean.log"; then
     exit 1
 fi
 
-# Each must fail for the reason given as a pattern of its result line.
-failures=0
-cases=0
-expect_failure() {
-    local name=$1 pattern=$2 line status
-    cases=$((cases + 1))
-    line=$(judge "$name" | tail -n 1)
-    status=${PIPESTATUS[0]}
-    if [ "$status" -eq 0 ] || ! [[ $line =~ $pattern ]]; then
-        echo "$name: did not fail as it must (exit $status): $line"
-        failures=$((failures + 1))
-    else
-        echo "$name: failed as it must: $line"
-    fi
-}
+source tests/fault_cases.sh
 
 # the centre band's slow mean 100 ps later in the extraction
 case_folder late
@@ -78,9 +64,4 @@ case_folder no_table
 rm "$work/no_table/estimate.txt"
 expect_failure no_table 'cannot be judged: .*estimate.txt is missing'
 
-if [ "$failures" -eq 0 ]; then
-    echo "CLOCK ESTIMATE BAD INPUTS PASS $cases of $cases failed as they must"
-else
-    echo "CLOCK ESTIMATE BAD INPUTS FAIL $failures of $cases did not fail"
-    exit 1
-fi
+report_cases "CLOCK ESTIMATE BAD INPUTS"

@@ -106,21 +106,7 @@ if ! judge clean > "$work/clean.log"; then
     exit 1
 fi
 
-# Each must fail for the reason given as a pattern of its result line.
-failures=0
-cases=0
-expect_failure() {
-    local name=$1 pattern=$2 line status
-    cases=$((cases + 1))
-    line=$(judge "$name" | tee "$work/$name.log" | tail -n 1)
-    status=${PIPESTATUS[0]}
-    if [ "$status" -eq 0 ] || ! [[ $line =~ $pattern ]]; then
-        echo "$name: did not fail as it must (exit $status): $line"
-        failures=$((failures + 1))
-    else
-        echo "$name: failed as it must: $line"
-    fi
-}
+source tests/fault_cases.sh
 
 # a resistor removed, which splits its net in two
 expect_failure split 'FAIL, 1 nets not whole in 1 files \(1 split, 0 missing pin, 0 extra pin, 0 no section\)$'
@@ -137,9 +123,4 @@ expect_failure unread 'cannot be judged: .*typ.spef line [0-9]+ not read'
 # no SPEF at all
 expect_failure no_file 'cannot be judged: .*typ.spef: No such file'
 
-if [ "$failures" -eq 0 ]; then
-    echo "EXTRACTED NETS BAD INPUTS PASS $cases of $cases failed as they must"
-else
-    echo "EXTRACTED NETS BAD INPUTS FAIL $failures of $cases did not fail"
-    exit 1
-fi
+report_cases "EXTRACTED NETS BAD INPUTS"

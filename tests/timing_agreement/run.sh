@@ -45,21 +45,7 @@ if ! judge clean > "$work/clean.log"; then
     exit 1
 fi
 
-# Each must fail for the reason given as a pattern of its result line.
-failures=0
-cases=0
-expect_failure() {
-    local name=$1 pattern=$2 line status
-    cases=$((cases + 1))
-    line=$(judge "$name" | tail -n 1)
-    status=${PIPESTATUS[0]}
-    if [ "$status" -eq 0 ] || ! [[ $line =~ $pattern ]]; then
-        echo "$name: did not fail as it must (exit $status): $line"
-        failures=$((failures + 1))
-    else
-        echo "$name: failed as it must: $line"
-    fi
-}
+source tests/fault_cases.sh
 
 # the worst setup endpoint 30 ps late in the flow
 case_folder shifted
@@ -93,9 +79,4 @@ case_folder no_signoff
 rm "$work/no_signoff/signoff/shift/fast_1p32V_m40C/sta.tsv"
 expect_failure no_signoff 'cannot be judged: .*shift/fast_1p32V_m40C/sta.tsv is missing'
 
-if [ "$failures" -eq 0 ]; then
-    echo "TIMING AGREEMENT BAD INPUTS PASS $cases of $cases failed as they must"
-else
-    echo "TIMING AGREEMENT BAD INPUTS FAIL $failures of $cases did not fail"
-    exit 1
-fi
+report_cases "TIMING AGREEMENT BAD INPUTS"
