@@ -46,7 +46,7 @@ That review read only the requirements, the interface document and the
 physical plan with its section on timing agreement, and worked each case
 with the plan's own numbers.
 Its figures are derived, not measured, and each row gives the result of
-release 2.1's release run, whose sign-off failed on one open net.
+release 2.1's release run of a0ba732.
 
 .. list-table::
    :header-rows: 1
@@ -676,11 +676,11 @@ release 2.1's release run, whose sign-off failed on one open net.
      - Sign-off hold slack at the fast corner in every mode on the final
        layout, and make clock-estimate on the release build with the channel
        offsets at the fast corner.
-       In the release run of d704978, not signed off for one open net, sign-off
-       read hold +0.050 ns at the fast corner in every mode, and
-       ``make clock-estimate`` failed with the fast means up to 0.049 ns
-       early in the estimate. Each channel trailed the centre band by 0.049
-       to 0.081 ns at the fast corner on the final extraction.
+       In the release run of a0ba732 sign-off read hold +0.049 ns at the
+       fast corner in every mode, and ``make clock-estimate`` failed with
+       the fast means up to 0.054 ns earlier in the extraction than in the
+       estimate. Each channel trailed the centre band by 0.046 to 0.083 ns
+       at the fast corner on the final extraction.
    * - DR-52
      - moderate
      - The move puts each delay line's pointers and enables in the middle of its
@@ -695,13 +695,13 @@ release 2.1's release run, whose sign-off failed on one open net.
        -0.07 ns at the floor, with no delay cell planned at the macros. The lead
        is also outside make clock-estimate, which compares region means only,
        so an estimate error of the size in DR-51 takes from it unchecked.
-     - No change. The tree stage of the release run estimated fast leads of
-       0.430 to 0.585 ns and macro input hold of +0.192 to +0.345 ns at the
-       fast corner, so no pair lay near the floor.
+     - No change. The tree stage of the release run of a0ba732 estimated
+       fast leads of 0.430 to 0.590 ns and macro input hold of +0.208 to
+       +0.329 ns at the fast corner, so no pair lay near the floor.
      - Sign-off hold slack at every macro input at both corners in every mode on
        the final layout, read against the pair leads of clock_arrival.txt.
        In that run sign-off's ``macros`` and ``slack`` checks passed, with hold
-       +0.050 ns at the fast corner over every endpoint, the macro inputs
+       +0.049 ns at the fast corner over every endpoint, the macro inputs
        included.
    * - DR-53
      - minor
@@ -742,8 +742,9 @@ release 2.1's release run, whose sign-off failed on one open net.
        the scan shift simulation through every chain on the final netlist, and
        the global-route overflow in the gaps.
        In that run ``make scan-shift`` passed on chains of 745 and 746
-       registers and 62 on chain 7, and sign-off timed ``shift`` with setup
-       +0.834 ns and hold +0.050 ns.
+       registers and 62 on chain 7, ordered by region with no hop over
+       298.9 um, sign-off timed ``shift`` with setup +0.481 ns and hold
+       +0.049 ns, and the global routes had no overflow.
    * - DR-55
      - moderate
      - The hand-off timing model is now built on Liberty revision 0.1.3, the
@@ -772,8 +773,10 @@ release 2.1's release run, whose sign-off failed on one open net.
        named Liberty revision at both corners, matching sign-off's port slacks
        within 20 ps.
        In that run ``make check-views`` passed its 27 checks and
-       ``make timing-agreement`` found the flow within 1.7 ps of sign-off on
-       the 200 worst endpoints of every check.
+       ``make timing-agreement`` found the flow within 1.1 ps of sign-off on
+       the 200 worst endpoints of every check. With revision 0.1.4 the
+       final layout read setup +0.018 ns and hold +0.019 ns
+       (``make liberty-revision``).
    * - DR-56
      - moderate
      - A channel has about 13 rows (60 um less one 3.78 um row of halo at each
@@ -818,8 +821,11 @@ release 2.1's release run, whose sign-off failed on one open net.
      - make correlation on the release build at both corners, and the setup
        difference between global and detailed routes on the paths into the
        delay lines.
-       In that run the slow extraction gave the nets through a gap a median
-       1.11 times the global routes' estimate, against 1.24 in release 2.0.
+       In the first release run, of d704978, the slow extraction gave the
+       nets through a gap a median 1.11 times the global routes' estimate,
+       against 1.24 in release 2.0. The ratio was not measured again in the
+       release run of a0ba732, whose detailed routes lost 0.013 ns of setup
+       WNS against its global routes after repair.
    * - DR-58
      - minor
      - make timing-agreement compares the 200 worst endpoints of each side for

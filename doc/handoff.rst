@@ -4,26 +4,25 @@ Donousa-ME hand-off views
 The block is handed to chip integration as its final layout together with
 the views that the chip's flow reads: an abstract, the netlist, parasitics,
 a timing model for each corner and the constraints of each mode.
-The views handed over are those of release 2.0, which runs ``clk`` at
+The views handed over are those of release 2.1, which runs ``clk`` at
 148.5 MHz and carries revision 1 in its RTL.
-They are built by ``make signoff`` from commit 4a72fe4.
+They are built by ``make signoff`` from commit a0ba732.
 ``make -C flow all`` builds the final layout in ``build/final`` and the
 views in ``build/views``, and ``make signoff`` runs the same build before it
 signs them off.
 No view is kept in the repository.
 
-Release 2.0 is synthesized, placed and routed afresh by the normal flow,
+Release 2.1 is synthesized, placed and routed afresh by the normal flow,
 and every view is written from its own layout.
-Release 1.4, built from commit da582ea, was revision 1 made in metal on
+Release 2.0, built from commit 4a72fe4, was the first layout at 148.5 MHz,
+and release 1.4, built from commit da582ea, was revision 1 made in metal on
 release 1.3's layout.
-The ports, the outline and the supply grid of release 2.0 are those of
-release 1.4.
-Its abstract, measured in the release run of release 2.0, has the size,
-obstructions, pin count and supply straps that release 1.4's had, and each
-group of signal pins spans the same edge, layer and range.
-The two abstracts were not compared file against file, so the chip must
-read the new abstract, together with the new netlist, parasitics, timing
-models and constraints.
+The ports, the outline and the supply grid of release 2.1 are those of
+release 2.0 and 1.4.
+The abstract of release 2.1's release run equals release 2.0's byte for
+byte, so a chip that reads release 2.0's abstract keeps it.
+The netlist, parasitics, timing models and constraints are new, and the
+chip must read them.
 
 Views
 -----
@@ -97,24 +96,44 @@ Sources against sign-off
 The parasitics are the final stage's extraction, OpenRCX with the kit's
 rules in ``libs.tech/librelane/openrcx``.
 Sign-off extracts the final layout with the same rules and scales, and on
-release 2.0's final layout its three SPEF files equal the flow's apart from
-their date line.
+the final layouts of release 2.0 and 2.1 its three SPEF files equal the
+flow's apart from their date line.
 
-Release 2.0's timing models were written with the kit's standard-cell
-Liberty files, revision 0.1.4, and the kit's SRAM Liberty files.
-Sign-off times the standard cells with the flow platform's files
-(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), revision 0.1.3, whose pin
-capacitances and tables differ.
-On release 2.0's final layout, revision 0.1.4 read setup 0.22 ns worse than
-sign-off on average over the 200 worst endpoints, and up to 0.34 ns, and
-hold at the fast corner up to 0.046 ns worse, the most on the output ports,
-so release 2.0's models are pessimistic against its sign-off.
-The flow now writes the models with revision 0.1.3, as sign-off reads, and
+Sign-off times the standard cells with the flow platform's Liberty files
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), revision 0.1.3, and every stage
+of the flow and each timing model read the same files, together with the
+kit's SRAM Liberty files.
 ``make timing-agreement`` compares the flow's slack of the final layout
-with sign-off's.
-Release 2.1, whose views the flow of the current commit writes, is not yet
-signed off (``runs/release_2_1.rst``), so the views handed over stay
-release 2.0's.
+with sign-off's, and in the release run of release 2.1 the flow read each
+of the 200 worst endpoints of every check within 1.1 ps of sign-off.
+
+The kit's own standard-cell files are revision 0.1.4, whose pin
+capacitances and tables differ.
+A chip timed with revision 0.1.4 around this block reads it slower.
+``make liberty-revision`` times the final layout with each revision on the
+same parasitics, and in the release run of release 2.1 it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision 0.1.3, as signed off
+     - Revision 0.1.4
+   * - setup, slow corner, ``func`` and ``bist``
+     - +0.118 ns
+     - +0.018 ns
+   * - setup, slow corner, ``shift``
+     - +0.481 ns
+     - +0.343 ns
+   * - hold, fast corner, every mode
+     - +0.050 ns
+     - +0.019 ns
+
+The figures are the flow's own timing, which for revision 0.1.3 equals
+sign-off's within the agreement above, and revision 0.1.4 is not a
+sign-off limit of the block.
+Release 2.0's timing models were written with revision 0.1.4 and were
+pessimistic against its sign-off.
 
 Each timing model is written in a session that loads its own corner alone.
 With several corners loaded, the fast model takes the slow corner's
@@ -226,7 +245,7 @@ Figures of the views
 --------------------
 
 The figures below were read from ``build/views`` as the release run of
-release 2.0 built them.
+release 2.1 built them.
 That run is ``make signoff``, which built every stage from synthesis on.
 
 .. list-table::
@@ -248,34 +267,35 @@ That run is ``make signoff``, which built every stage from synthesis on.
      - Metal3 on the west and east edges, Metal2 on the south edge
      - ``donousa_me.lef``
    * - ``clk`` tree latency, min and max, rising edge
-     - 1.037 and 2.822 ns slow, 0.668 and 1.734 ns typical, 0.446 and
-       1.099 ns fast
+     - 1.026 and 2.722 ns slow, 0.663 and 1.668 ns typical, 0.446 and
+       1.056 ns fast
      - ``donousa_me_*.lib``
    * - ``reg_clk`` tree latency, min and max, rising edge
-     - 0.679 and 0.841 ns slow, 0.414 and 0.520 ns typical, 0.262 and
-       0.335 ns fast
+     - 0.684 and 0.803 ns slow, 0.417 and 0.496 ns typical, 0.266 and
+       0.319 ns fast
      - ``donousa_me_*.lib``
    * - setup and hold of the 276 source inputs at the slow corner, rising
        and falling data
-     - setup -1.972 to -0.764 ns, hold 1.037 to 2.135 ns
+     - setup -1.915 to -0.835 ns, hold 1.013 to 2.022 ns
      - ``donousa_me_slow.lib``
    * - period of ``clk``
      - 6.734 ns in ``func`` and ``bist``, 40 ns in ``shift``
      - ``donousa_me_*.sdc``
 
-The whole sign-off of release 2.0 in that run, with
+The whole sign-off of release 2.1 in that run, with
 ``signoff/donousa_me.toml``, ended with ``SIGNOFF PASS donousa_me: 29
 passed``.
-It met setup and recovery with a worst slack of 0.056 ns at the slow corner
-and hold with a worst slack of 0.060 ns at the fast corner.
+It met setup and recovery with a worst slack of 0.118 ns at the slow corner
+and hold with a worst slack of 0.049 ns at the fast corner.
 No pin was over the slew, capacitance or fanout limits in any mode or
-corner, and the worst slew was 0.59 ns against a limit of 0.5952 ns at the
-slow corner, at ``A_DIN[8]`` of ``g_keyer[0].u_delay_line.u_ram_high``, the
-SRAM of keyer 1's pair that holds words 256 to 511.
+corner, and the worst slew was 0.5877 ns against a limit of 0.5952 ns at
+the slow corner, at ``A_DIN[9]`` of ``g_keyer[3].u_delay_line.u_ram_low``,
+the SRAM of keyer 4's pair that holds words 0 to 255.
 In the same run ``make check-views`` passed its 27 checks on them.
 The views fault script plants eight faults, which must fail the check in
 10 expected ways, and all of them did while the clean views passed.
-Every other own check of that run passed as well.
+Every other own check of that run passed as well, apart from
+``make clock-estimate``, which stands on the pending list.
 
 Rebuilding and checking
 -----------------------

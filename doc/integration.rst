@@ -8,36 +8,45 @@ The views and their files are described in the hand-off views document.
 This document gives what the chip's floorplan, supply, clocks, timing and
 test must provide for the block.
 
-The block handed over is release 2.0.
+The block handed over is release 2.1.
 It runs ``clk`` at 148.5 MHz, with a period of 6.734 ns in functional
 operation and in the memory BIST, and carries revision 1 in its RTL.
-Its ports, registers, latency, outline, supply grid and SRAMs are those of
-release 1.4, which was built from commit da582ea as revision 1 made in
-metal on release 1.3's layout.
-Release 2.0 is a new layout, so the chip must take its abstract, timing
-models and constraints afresh, clock the block at 148.5 MHz and make its
-scan patterns on the new netlist.
+Its function is that of release 2.0, and its ports, registers, latency,
+outline, supply grid and SRAMs are those of releases 2.0 and 1.4.
+Release 2.1 has a new layout, made by a flow whose own timing agrees with
+sign-off's.
+Its abstract is byte for byte release 2.0's, so the chip's floorplan
+stands, but the chip must take the timing models and constraints afresh
+and make its scan patterns on the new netlist.
+The timing models are written with the standard-cell Liberty files that
+sign-off reads, revision 0.1.3, where release 2.0's came from revision
+0.1.4.
 What software sees of revision 1 is given under Register port.
 
-Figures come from the release run of release 2.0, ``make signoff``, which
-built the block from synthesis on, ran the whole sign-off at the peak
-workload and ran the project's own checks on the final layout.
+Figures come from the release run of release 2.1, a clean ``make signoff``
+of commit a0ba732, which built the block from synthesis on, ran the whole
+sign-off at the peak workload and ran the project's own checks on the
+final layout.
 They are those of ``build/reports``, of the views in ``build/views`` and of
 those checks.
-The whole sign-off of release 2.0 ended with ``SIGNOFF PASS``, 29 checks
-passed, and every one of the project's own checks passed.
+The whole sign-off of release 2.1 ended with ``SIGNOFF PASS``, 29 checks
+passed.
+``make signoff`` ran 22 steps, the sign-off and 21 of the project's own,
+and every step passed except ``clock-estimate``.
+That step holds the clock tree stage's estimate of the arrivals to the
+final extraction rather than timing the layout, and it stands on the
+pending list, as Clocks and resets describes.
 
 Placement
 ---------
 
-The abstract of release 2.0 is the macro ``donousa_me`` of class ``BLOCK``,
+The abstract of release 2.1 is the macro ``donousa_me`` of class ``BLOCK``,
 2,308.8 um wide and 1,406.16 um high, with its origin at the lower left
 corner.
 It states no symmetry and is placed in R0, which puts the pins on the sides
 below and the supply taps where the supply section gives them.
-Each group of pins spans the same edge, layer and range as in release 1.4.
-Single pins were not compared with release 1.4's, so the chip takes their
-positions from the new abstract.
+Every pin lies where it lay in release 2.0, and each group of pins spans
+the same edge, layer and range as in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +103,7 @@ These ten squares are the only sources of the sign-off drop solve.
 The two squares of a site lie 4 um apart at the same height, so a strap
 that crosses the other rail's square must carry no TopVia2 there.
 
-The block draws 90.64 mW at the peak workload at 148.5 MHz, against the
+The block draws 90.17 mW at the peak workload at 148.5 MHz, against the
 goal of 106.0 mW.
 
 .. list-table::
@@ -104,26 +113,26 @@ goal of 106.0 mW.
      - Power (mW)
      - At 1.25 times (mW)
    * - clock network
-     - 10.61
-     - 13.27
+     - 10.78
+     - 13.48
    * - SRAMs
-     - 24.33
+     - 24.32
      - 30.41
    * - sequential logic
-     - 39.69
-     - 49.61
+     - 39.70
+     - 49.62
    * - combinational logic
-     - 16.01
-     - 20.02
+     - 15.36
+     - 19.20
    * - total
-     - 90.64
-     - 113.30
+     - 90.17
+     - 112.71
 
 The current of each tap is the sum of the currents in the solve's
 segments that leave its square.
-In the release run of release 2.0 each rail's five taps add up to the
-workload's power over the 1.2 V supply (75.54 mA), against an even share of
-15.11 mA a tap.
+In the release run of release 2.1 each rail's five taps add up to the
+workload's power over the 1.2 V supply (75.14 mA), against an even share of
+15.03 mA a tap.
 
 .. list-table::
    :header-rows: 1
@@ -138,43 +147,43 @@ workload's power over the 1.2 V supply (75.54 mA), against an even share of
      - 230.88
      - 224.88 to 240.88
      - 204.88 to 220.88
-     - 14.55
-     - 14.18
+     - 14.48
+     - 14.09
    * - 2
      - 692.64
      - 686.64 to 702.64
      - 666.64 to 682.64
-     - 14.24
-     - 13.93
+     - 14.20
+     - 13.91
    * - 3
      - 1,154.40
      - 1,148.40 to 1,164.40
      - 1,128.40 to 1,144.40
+     - 16.39
      - 16.50
-     - 16.63
    * - 4
      - 1,616.16
      - 1,610.16 to 1,626.16
      - 1,590.16 to 1,606.16
-     - 15.65
-     - 15.61
+     - 15.54
+     - 15.50
    * - 5
      - 2,077.92
      - 2,071.92 to 2,087.92
      - 2,051.92 to 2,067.92
-     - 14.60
-     - 15.19
+     - 14.54
+     - 15.14
 
 Every square spans y = 695.08 to 711.08 um.
 The currents grow with the power, so the largest tap, ``VSS`` at tap 3,
-carries 20.79 mA at 1.25 times the workload's power.
+carries 20.62 mA at 1.25 times the workload's power.
 At the block's own bar of 60% of the technology LEF's 10 mA a cut, that tap
 needs at least four TopVia2 cuts.
 
 The specification allows 2% of static drop on each rail at 1.25 times the
 workload's power, which is 1.6% at that power.
 With ideal sources at the squares, the block's own drop in the release run
-of release 2.0 takes part of it:
+of release 2.1 takes part of it:
 
 .. list-table::
    :header-rows: 1
@@ -185,27 +194,28 @@ of release 2.0 takes part of it:
      - Left of the 2% for the chip
      - Worst pin
    * - ``VDD``
-     - 5.04 mV, 0.420%
-     - 6.30 mV, 0.525%
-     - 1.475%, 17.70 mV
-     - the antenna cell ``ANTENNA_85`` (``sg13g2_antennanp``) on the west
-       edge, Metal1 at (8.40, 627.48) um
+     - 6.32 mV, 0.527%
+     - 7.90 mV, 0.659%
+     - 1.341%, 16.10 mV
+     - the source register ``u_source_input.bus_y[28]$_DFF_PN0_``
+       (``sg13g2_sdfrbpq_1``) near the west edge, Metal1 at
+       (13.01, 642.11) um
    * - ``VSS``
-     - 4.12 mV, 0.343%
-     - 5.15 mV, 0.429%
-     - 1.571%, 18.86 mV
-     - the ``clk`` leaf buffer ``clk_leaf_65_buffer`` on the west edge,
-       Metal1 at (7.38, 721.67) um
+     - 4.21 mV, 0.351%
+     - 5.26 mV, 0.438%
+     - 1.562%, 18.74 mV
+     - the input buffer ``input12392`` (``sg13g2_buf_1``) of
+       ``src_data[125]`` on the west edge, Metal1 at (7.17, 714.63) um
 
 The chip's own drop from its supply to the squares adds to the block's drop
 at every cell, so the chip's grid must hold its drop at the ten squares
 within the remainder.
-The electromigration check of the release run of release 2.0 judged every
+The electromigration check of the release run of release 2.1 judged every
 supply wire and via of the block at 1.25 times the workload's current, with
-47.3% of the DC limit as its highest share against the bar of 60%, on a
-``VSS`` Metal1 rail where it meets the via stack of tap 1's ``VSS`` strap.
-Every via stayed at or under 14.6%, and every layer above Metal1 at or
-under 11.6%.
+44.3% of the DC limit as its highest share against the bar of 60%, on a
+``VDD`` Metal1 rail at (232.11, 703.08) um, under tap 1's ``VDD`` square.
+Every via stayed at or under 13.8%, and every layer above Metal1 at or
+under 11.5%.
 The chip's TopVia2 and TopMetal2 are not part of that check.
 
 Clocks and resets
@@ -215,7 +225,7 @@ Clocks and resets
 Every crossing between them passes a two-flop synchronizer or is qualified
 by one, so the chip need not relate their phases.
 
-In the final netlist of the release run of release 2.0 the ``clk`` tree
+In the final netlist of the release run of release 2.1 the ``clk`` tree
 serves 5,219 registers and the 48 clock pins of the SRAMs.
 It is built by the project's own clock tree stage, as the physical plan
 describes, and runs from the port through a root buffer and a trunk routed
@@ -227,28 +237,44 @@ lists, and copies of the gates drive the gated leaves.
 The tree stage balances it to a planned arrival of each region at the slow
 corner, with the channels between the SRAMs 0.20 ns after the centre band,
 as the clock arrival plan of the physical plan specifies.
-In that run the plan put the centre band at 2.908 ns and the channels at
-3.108 ns.
+In that run the plan put the centre band at 2.876 ns and the channels at
+3.076 ns.
 The plan and the flow's arrival reports use the late arrival, with the 5%
 derate.
+The tree stage holds every region within 0.10 ns of its plan, and it
+judges that on its own wire estimate.
 On the final extraction at the slow corner the centre band's registers
-arrive at 2.857 to 3.128 ns, with a mean of 2.966 ns, and the channels'
-registers at 3.051 to 3.239 ns, so every register lies between 0.057 ns
-before and 0.220 ns after its planned arrival.
-At the fast corner each channel's mean trails the centre band's by 0.063 to
-0.082 ns.
+arrive at 2.683 to 2.922 ns, with a mean of 2.797 ns, and the channels'
+registers at 2.919 to 3.106 ns.
+Every register therefore arrives between 0.193 ns before and 0.046 ns
+after its planned arrival, so the earliest fall outside the stage's
+tolerance.
+At the fast corner each channel's mean trails the centre band's by 0.046 to
+0.083 ns.
+Sign-off timed the extracted tree, so the slacks under Port timing include
+these arrivals.
 
-The project's trunk check judged 630 nets of the tree in the release run
-of release 2.0 and passed them all, with 2,074 single-width pin tapers.
+The stage's estimate is late because its trunk wire model, fitted to
+release 2.0's tree, reads release 2.1's trunk slower than the extraction
+does.
+``make clock-estimate`` compares each region's mean arrival on the
+estimate with the final extraction's and allows 0.050 ns.
+In the release run of release 2.1 it found 4 of 8 regions within that
+bound, with the extraction up to 0.085 ns earlier than the estimate at the
+slow corner and up to 0.054 ns earlier at the fast corner, so the step
+failed and stands on the pending list.
+
+The project's trunk check judged 626 nets of the tree in the release run
+of release 2.1 and passed them all, with 2,144 single-width pin tapers.
 
 The SRAMs' clock pins are fed from a higher net of the tree, so they lead
 the registers of their channel.
 Every functional input of an SRAM is driven by a register of its own delay
 line, as the delay line section of the specification describes, so no path
 from the settings ends at an SRAM pin.
-At the clock tree stage of the release run of release 2.0, on the stage's
+At the clock tree stage of the release run of release 2.1, on the stage's
 wire estimate, each pair's clock pins led the mean arrival of its channel's
-registers by 1.269 to 1.751 ns at the slow corner and 0.394 to 0.588 ns at
+registers by 1.337 to 1.733 ns at the slow corner and 0.430 to 0.590 ns at
 the fast corner.
 The lead was not measured again on the final extraction.
 
@@ -256,7 +282,7 @@ The ``reg_clk`` tree serves the 62 registers of the register port.
 The timing model gives each clock port its tree's latency as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 The table gives them for a rising clock edge, from the views of the
-release run of release 2.0:
+release run of release 2.1:
 
 .. list-table::
    :header-rows: 1
@@ -267,15 +293,15 @@ release run of release 2.0:
      - Fast, min and max (ns)
      - Port capacitance, slow (pF)
    * - ``clk``
-     - 1.037, 2.822
-     - 0.668, 1.734
-     - 0.446, 1.099
-     - 0.070
+     - 1.026, 2.722
+     - 0.663, 1.668
+     - 0.446, 1.056
+     - 0.061
    * - ``reg_clk``
-     - 0.679, 0.841
-     - 0.414, 0.520
-     - 0.262, 0.335
-     - 0.063
+     - 0.684, 0.803
+     - 0.417, 0.496
+     - 0.266, 0.319
+     - 0.070
 
 The chip's clock tree must take each port as a sink with this latency and
 balance it against the chip's registers that drive or capture the block's
@@ -320,13 +346,13 @@ Port timing
 -----------
 
 The budgets are those of the interface document.
-In the handed constraints of the release run of release 2.0 each port's
+In the handed constraints of the release run of release 2.1 each port's
 delay is set against a register clock pin near the mean clock arrival of
 the layout (``-reference_pin``),
-``u_compositor.g_keyer[1].u_keyer.scaled_key[11]$_DFF_PN0_/CLK`` for ``clk``
-and ``u_register_port.address_pin[3]$_DFF_PN0_/CLK`` for ``reg_clk``.
+``u_compositor.g_keyer[0].u_keyer.key_luma[4]$_DFF_PN0_/CLK`` for ``clk``
+and ``u_register_port.write_data_pin[7]$_DFF_PN0_/CLK`` for ``reg_clk``.
 The pin is picked from each layout's clock arrivals, and both pins differ
-from release 1.4's, while the delays stay as the table gives them.
+from release 2.0's, while the delays stay as the table gives them.
 Minimum delays are 0 ns, so hold is met against a pin that changes at the
 clock edge.
 
@@ -375,12 +401,12 @@ every output is loaded with 20 fF.
 Timing is signed off with 0.2 ns of setup and 50 ps of hold uncertainty and
 5% derates, at the slow corner for setup and at the slow and fast corners
 for hold.
-In the release run of release 2.0 the whole sign-off met setup and recovery
-with a worst slack of 0.056 ns at the slow corner in ``func`` and ``bist``,
-and hold with a worst slack of 0.060 ns at the fast corner in every mode.
-At the slow corner the port registers of ``clk`` arrived within 0.230 ns of
-the mean arrival of all its registers, 2.824 ns, against sign-off's bound of
-0.5 ns, and those of ``reg_clk`` within 0.103 ns of its mean of 1.029 ns.
+In the release run of release 2.1 the whole sign-off met setup and recovery
+with a worst slack of 0.118 ns at the slow corner in ``func`` and ``bist``,
+and hold with a worst slack of 0.049 ns at the fast corner in every mode.
+At the slow corner the port registers of ``clk`` arrived within 0.223 ns of
+the mean arrival of all its registers, 2.690 ns, against sign-off's bound of
+0.5 ns, and those of ``reg_clk`` within 0.095 ns of its mean of 1.041 ns.
 The views check holds the handed constraints to the periods of each mode,
 as the hand-off views document describes.
 
@@ -400,7 +426,7 @@ count N.
      - Revision
      - ``IDENTITY``
      - With four keyers
-   * - 2.0
+   * - 2.1 and 2.0
      - 1
      - 0x4D10 + N
      - 0x4D14
@@ -413,8 +439,8 @@ count N.
      - 0x4D00 + N
      - 0x4D04
 
-Releases 2.0 and 1.4 read the same ``IDENTITY`` and behave alike at the
-register port.
+Releases 2.1, 2.0 and 1.4 read the same ``IDENTITY`` and behave alike at
+the register port.
 
 In revision 1 a pending commit can be withdrawn.
 A write of ``CONTROL`` with commit 0 cancels it, so no swap follows at the
@@ -465,12 +491,12 @@ synchronizer's first stage.
 ``test_mode`` opens every clock gate and takes the resets from the pins.
 A load takes 746 shift cycles, 29.8 us.
 ``make scan-shift`` shifted a pattern through every chain of the final
-netlist in the release run of release 2.0 and measured these lengths, and
+netlist in the release run of release 2.1 and measured these lengths, and
 that run's sign-off timed the ``shift`` mode with a setup slack of
-0.561 ns at the slow corner and a hold slack of 0.060 ns at the fast
+0.481 ns at the slow corner and a hold slack of 0.049 ns at the fast
 corner.
-Release 2.0 is synthesized, placed and stitched afresh, so scan patterns
-must be made on its own netlist, and patterns made for release 1.4 do not
+Release 2.1 is synthesized, placed and stitched afresh, so scan patterns
+must be made on its own netlist, and patterns made for release 2.0 do not
 apply.
 
 The memory BIST runs March C- on all twelve SRAMs at 148.5 MHz, with
@@ -490,7 +516,7 @@ A fall of the enable before done stops the run, and done stays low.
 During a run the output is black and invalid, and register accesses are
 served.
 ``make bist-netlist`` ran the BIST on the final netlist of the release run
-of release 2.0 with every keyer off, as after reset.
+of release 2.1 with every keyer off, as after reset.
 It finished at edge a + 1551 with fail low on the kit's SRAM model and on
 the project's own model, and raised fail with a stuck bit in a keyer's pair
 and in the program pair.
@@ -503,7 +529,7 @@ a whole and density is checked after that fill.
 ``make density`` measures the block's own density per layer on the final
 GDS, over the die and in the kit's windows of 800 um stepped by 400 um, and
 writes it to ``build/reports/density.txt``.
-The table gives the final GDS of the release run of release 2.0.
+The table gives the final GDS of the release run of release 2.1.
 No layer reaches its maximum in any window, and most lie under the kit's
 minimum, which the chip's fill must bring them to.
 
@@ -516,38 +542,38 @@ minimum, which the chip's fill must bring them to.
      - Maximum
      - Minimum, for the chip's fill
    * - Activ
-     - 33.94%
-     - 34.91%
+     - 33.92%
+     - 34.82%
      - 55% (AFil.g1)
      - 35% (AFil.g)
    * - GatPoly
-     - 22.67%
-     - 26.82%
+     - 22.71%
+     - 26.91%
      - none
      - 15% (GFil.g)
    * - Metal1
-     - 26.60%
-     - 27.49%
+     - 26.55%
+     - 27.53%
      - 60% (M1.k)
      - 35% (M1.j)
    * - Metal2
-     - 18.54%
-     - 18.39%
+     - 18.52%
+     - 18.20%
      - 60% (M2.k)
      - 35% (M2.j)
    * - Metal3
-     - 22.14%
-     - 22.11%
+     - 22.07%
+     - 22.00%
      - 60% (M3.k)
      - 35% (M3.j)
    * - Metal4
-     - 18.32%
-     - 17.79%
+     - 18.27%
+     - 17.74%
      - 60% (M4.k)
      - 35% (M4.j)
    * - Metal5
-     - 20.08%
-     - 20.63%
+     - 20.04%
+     - 20.47%
      - 60% (M5.k)
      - 35% (M5.j)
    * - TopMetal1
@@ -576,7 +602,7 @@ These figures are estimates:
 These were not checked:
 
 * The chip's TopVia2 and TopMetal2, and any dynamic drop.
-* 41,716 segments of the solve in the release run of release 2.0 that lie
+* 41,541 segments of the solve in the release run of release 2.1 that lie
   inside the cells' own supply pins, which the physical plan explains.
 * Scan capture and fault coverage, since the project's check only shifts.
 * The timing model's scan shift and BIST modes, which it does not describe.

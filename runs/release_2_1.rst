@@ -6,8 +6,11 @@ registers, latency, outline, grid, macros and period of 6.734 ns.
 Its flow makes the flow's own timing agree with sign-off's at the final
 extraction, at the clock tree stage and between the global and detailed
 routes, and its ECO round no longer buffers nets for their antenna diodes.
-The physical plan's section on timing agreement gives the changes, and this
-record gives the runs that led to them.
+Its final stage checks that every net extracts whole, and placement orders
+the scan chains by region.
+The physical plan's sections on timing agreement, wire parasitics and scan
+give the changes, and this record gives the runs that led to them.
+Release 2.1 is signed off by its release run of a0ba732.
 
 Every build below ran ``make -C flow`` or ``make signoff`` at eight threads.
 
@@ -187,6 +190,34 @@ and the flow's 1.10 times (0.043 ns on release 2.0's tree and 0.063 ns on
 its own).
 A fit repeated on release 2.1's own extraction was not made.
 
+In the release run of a0ba732, with the scan order by region, every ``clk``
+region again read earlier in the extraction than in the estimate:
+
+.. code-block:: text
+
+   mean clock arrival of each region, the final extraction less the tree stage's estimate, bound 0.050 ns
+   clock    region                         slow     fast  verdict
+   clk      centre                       -0.064   -0.043  fail
+   clk      g_keyer\[0\].u_delay_line    -0.053   -0.041  fail
+   clk      g_keyer\[1\].u_delay_line    -0.085   -0.054  fail
+   clk      g_keyer\[2\].u_delay_line    -0.011   -0.029  pass
+   clk      g_keyer\[3\].u_delay_line    -0.029   -0.037  pass
+   clk      u_preset_delay               -0.049   -0.041  pass
+   clk      u_program_delay              -0.077   -0.049  fail
+   reg_clk  centre                       +0.026   -0.015  pass
+   4 of 8 regions within 0.050 ns at both corners
+
+The worst region is keyer 1's channel, 0.085 ns early at the slow corner.
+Since the tree stage holds the plan on its estimate, the final arrivals lie
+up to 0.193 ns before the planned arrival and at most 0.046 ns after it.
+The bound stays missed and stands on the pending list under
+``clock-estimate`` with this figure.
+No fourth model was built, and the cause of the trunk nets' lower
+extracted capacitance on release 2.1's layout was not traced.
+``make check-clock-estimate-faults`` now takes release 2.0's estimate and
+extraction from ``tests/cases/clock_estimate``, so it judges the check and
+passes while the release's own figure fails.
+
 Global against detailed routes
 ------------------------------
 
@@ -299,10 +330,13 @@ came 0.05 ns earlier than the launch clock.
 The bound of 0.10 ns is therefore missed, with 0.285 ns.
 One change was built, the move of the pointer logic, and it removed the
 loss on the paths into the delay lines.
-The next candidates, not built, are a scan order that keeps the settings
-registers' chain in the centre band, a global route estimate of the clock
-nets without the corner scale, and a larger repair margin on nets through
-the centre band's long selects.
+The next candidates were a scan order that keeps the settings registers'
+chain in the centre band, a global route estimate of the clock nets without
+the corner scale, and a larger repair margin on nets through the centre
+band's long selects.
+The scan order was built, as the section on scan order gives, and in the
+release run of a0ba732 the detailed routes lost 0.013 ns, within the bound.
+The other two were not built.
 
 ECO round
 ---------
@@ -334,16 +368,16 @@ round did not repair fewer endpoints than release 2.0's.
 It ended at +0.213 ns of setup and +0.050 ns of hold at the fast corner on
 the flow's final extraction.
 
-Release run
------------
+First release run
+-----------------
 
-.. figure:: routed_2_1.png
+.. figure:: routed_2_1_first.png
    :width: 600
-   :alt: routed block of the release 2.1 candidate
+   :alt: routed block of the first release run of release 2.1
 
-   Routed layout of the release run of release 2.1.
+   Routed layout of the first release run of release 2.1, d704978.
 
-The release run is ``make signoff`` in a clean clone of d704978 with an
+The first release run is ``make signoff`` in a clean clone of d704978 with an
 empty build folder, at eight threads, with the locked files beside it.
 Its placement and clock tree databases equal those of the first build of
 037467e byte for byte, and so does its routed database in its figures.
@@ -374,95 +408,447 @@ gate and one through the other two gates.
 The routes join where a Metal2 wire meets the middle of a Metal3 wire
 through a Via2 at (888.96, 645.54) um, and the extraction cuts the net
 there.
-The block is therefore not signed off, and release 2.0 stays the signed-off
-block.
-A final stage that finds every net whose extraction falls into more than
-one network and routes it again would remove the cause, and was not built
-in this release.
+That build was therefore not signed off.
+The next section gives the cause and the fix.
 
-Every other check of the sign-off passed, with these figures:
+Every other check of the sign-off passed.
+The table in the section on the last release run gives its figures beside
+those of the others.
+
+``signoff run --release`` was not run on that build, since its sign-off
+failed.
+The abstract in its views equals release 2.0's byte for byte.
+
+Nets that extract in pieces
+---------------------------
+
+The detailed router writes ``spare_settings_low_3`` as 27 paths of one or
+two points each, with no junction, and the routed database of the route
+stage holds the same wire as the final one, so the ECO round took no part.
+Three of those paths meet at (888.96, 632.94) um on Metal2, decoded from
+d704978's final database:
+
+.. code-block:: text
+
+     5 PATH layer Metal3 ROUTED
+     7 POINT (884.160, 645.540) layer Metal3
+     8 POINT (891.840, 645.540) layer Metal3
+    20 PATH layer Metal2 ROUTED
+    22 POINT (888.960, 632.940) layer Metal2
+    23 POINT (888.960, 645.540) layer Metal2
+    35 PATH layer Metal2 ROUTED
+    37 POINT (888.960, 629.580) layer Metal2
+    38 POINT (888.960, 632.940) layer Metal2
+    85 PATH layer Metal2 ROUTED
+    87 POINT (888.960, 645.540) layer Metal2
+    88 TECH_VIA Via2_YX to Metal3
+
+The extractor orders the wire into trees before it cuts it into resistors.
+It joins the Via2 at (888.96, 645.54) um to the Metal3 wire, and a Metal3
+point added there by hand left the SPEF unchanged.
+It does not join the Metal2 leg that drops from that via to the collinear
+piece below it, which meets it end to end at (888.96, 632.94) um in a path
+of its own, so the wire falls into two trees:
+
+.. code-block:: text
+
+     8 POINT (888.960, 645.540) layer Metal3
+    10 TECH_VIA Via2_YX to Metal2
+    12 POINT (888.960, 632.940) layer Metal2
+    ...
+    39 PATH layer Metal1 ROUTED
+    41 POINT (888.960, 629.580) layer Metal1
+    42 ITERM spare_settings_o21ai_1_0/A1
+    43 TECH_VIA Via1_YY to Metal2
+    45 POINT (888.960, 632.940) layer Metal2
+
+The tie cell and ``spare_settings_a21oi_1_0`` form one network, whose node
+``*23988:12`` ends at that point, and ``spare_settings_a21oi_1_1`` and
+``spare_settings_o21ai_1_0`` form the other.
+The extractor gave no warning for the net.
+Routing the net again, by an incremental global route and
+``detailed_route`` on d704978's final database, took 259 s at four threads
+and gave back the same wire, path for path.
+Encoding the two Metal2 pieces as one path through (888.96, 632.94) um,
+with the metal unchanged, gave one network.
+
+The final stage now checks its own extraction with
+``scripts/reports/extracted_nets.py``, which reads the final netlist and
+each corner's SPEF and names every net of two or more pins whose resistors
+form more than one network, which misses or adds a pin, or which has no
+section.
+A net so named has its collinear pieces joined into one path and is
+extracted again, a net still named is routed again, and the stage stops if
+any net is left.
+With the check's switch set to leave the nets as routed, the stage stopped
+on d704978's ECO database with
+``extracted nets not whole, left as routed: spare_settings_low_3``.
+Run in full on the same database at four threads, it joined 4 collinear
+pieces of the net,
+found all 43,687 nets whole in the three SPEF files, and left the timing
+summary and clock arrivals as they were.
+Sign-off's ``routing``, ``parasitics``, ``lvs``, ``drc`` and ``antenna``
+checks then passed on that final layout.
+``make extracted-nets`` repeats the check in ``make signoff``, and
+``make check-extracted-nets-faults`` plants a split network, a missing pin,
+a missing section, an unread line and a missing file, each of which fails
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final extraction
+     - Nets of two or more pins
+     - Split
+     - Pin missing or added
+     - No section
+   * - release 2.0, 4a72fe4
+     - 44,433
+     - 0
+     - 0
+     - 0
+   * - first release run of release 2.1, d704978
+     - 43,687
+     - 1, ``spare_settings_low_3``
+     - 0
+     - 0
+
+No signal or clock net extracted in pieces in either layout.
+
+Scan order
+----------
+
+Placement stitched each of chains 0 to 6 from a west-to-east slice in
+greedy nearest-neighbour order, from the slice's southernmost register.
+The last registers of a slice were left far apart, so every ``clk`` chain
+ended in hops of 433 to 693 um, 12 of them over 300 um, and 19 hops
+crossed between a channel and the centre band wherever the order happened
+to.
+In d704978 one such hop joined ``u_settings.fill_source[7]`` to a register
+630 um north, which doubled that register's Q load to 0.205 pF, and its
+paths into the crosspoint's ``path_word`` registers lost 0.28 to 0.33 ns
+each between the global and the detailed routes.
+
+Placement now legalizes the cells after the moves into the channels and
+then orders each chain by a plan of its slice, which the physical plan's
+section on scan gives with its bound of 364.6 um on a hop.
+The order is judged by Manhattan distance from each Q pin to the next SCD
+pin, on the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Registers
+     - Scan wire, greedy (um)
+     - Scan wire, plan (um)
+     - Longest hop, greedy (um)
+     - Longest hop, plan (um)
+   * - 0
+     - 745
+     - 19,856
+     - 16,775
+     - 693
+     - 286.1
+   * - 1
+     - 746
+     - 18,890
+     - 17,013
+     - 680
+     - 226.7
+   * - 2
+     - 745
+     - 19,183
+     - 18,055
+     - 671
+     - 225.4
+   * - 3
+     - 746
+     - 18,908
+     - 16,909
+     - 572
+     - 212.3
+   * - 4
+     - 745
+     - 19,685
+     - 18,173
+     - 433
+     - 298.9
+   * - 5
+     - 746
+     - 18,568
+     - 17,279
+     - 629
+     - 217.4
+   * - 6
+     - 746
+     - 18,484
+     - 17,000
+     - 525
+     - 226.0
+   * - 7, ``reg_clk``
+     - 62
+     - 1,716
+     - 1,363
+     - 177
+     - 50.5
+   * - all
+     - 5,281
+     - 135,291
+     - 122,567
+     - 693
+     - 298.9
+
+Hops over 200 um went from 32 to 15, and the 21 crossings between a
+channel and the centre band, three a ``clk`` chain, now all stand where
+the plans put them.
+The scan wire falls by only 9% because each scan flip-flop's Q pin lies
+14 um east of its SCD pin, so hops to the west, under half of all hops,
+carry 61% of the wire.
+On the global routes the Q load of ``u_settings.fill_source[7]`` fell from
+0.202 to 0.088 pF.
+Two crossing hops load their drivers more than before,
+``u_settings.program_delay[5]`` with 0.133 pF against 0.010 pF and
+``u_preset_delay.u_bist_engine.macro_write_data`` with 0.170 pF against
+0.034 pF.
+
+The order was judged at global routing before the release build, on the
+same netlist with placement, the tree and the route stage's global routes
+and repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, slow corner setup
+     - d704978, greedy order
+     - Plan by region
+   * - placement
+     - -0.229 ns, TNS -0.389 ns
+     - +0.047 ns, TNS 0
+   * - after the tree
+     - +0.052 ns
+     - +0.060 ns
+   * - global routes after repair
+     - +0.071 ns, hold +0.038 ns at the fast corner
+     - +0.150 ns, hold +0.029 ns at the fast corner
+
+Most of the gain at placement comes from the legalization before
+stitching, not from the order: the same order without it read -0.204 ns at
+placement and 123,365 um of scan wire.
+Placement with the bound halved stops on chain 0's hop of 258.1 um, and
+``tests/flow_faults`` keeps that case.
+
+Release run
+-----------
+
+.. figure:: routed_2_1.png
+   :width: 600
+   :alt: routed block of release 2.1
+
+   Routed layout of release 2.1, from its release run of a0ba732.
+
+The release run is ``make signoff`` in a clean clone of a0ba732 with an
+empty build folder, at eight threads, with the locked files beside it.
+It took 79 minutes, of which the route stage took 24 and the whole sign-off
+24.
+A clean run of 7ebaf48 before it built the same databases, views and
+figures, the GDS and SPEF files equal apart from their time stamps, and
+its sign-off failed only on the pending row of
+``parasitics``, under which nothing failed any more:
+
+.. code-block:: text
+
+   FAIL  parasitics   3 of 4 items passed, 176 s
+           fail pending/*: nothing fails under the pending row donousa_me:parasitics:*: remove the row
+
+a0ba732 removes that row and changes nothing that the flow reads.
+Its steps ended as below:
+
+.. code-block:: text
+
+   signoff-run passed: SIGNOFF PASS donousa_me: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   timing-agreement passed: 5 of 5 checks within 0.020 ns
+   liberty-revision passed: revision 0.1.4: setup +0.018 ns, hold +0.019 ns, measured without a limit
+   clock-estimate failed: 4 of 8 regions within 0.050 ns at both corners
+   extracted-nets passed: extracted nets: PASS, 43879 nets whole in 3 files
+   check-extracted-nets-faults passed: EXTRACTED NETS BAD INPUTS PASS 5 of 5 failed as they must
+   scan-shift passed: SCAN SHIFT PASS measured lengths 745 746 745 746 745 746 746 62, equal to the netlist's chains (build/final/final.v)
+   electromigration passed: ELECTROMIGRATION PASS 560135 segments of VDD VSS, highest 44.3% of the DC limit on Metal1 at 1.25 times the workload's current, bar 60%
+   check-views passed: VIEWS PASS 27 checks
+   1 of 22 steps failed
+
+The one failing step, ``clock-estimate``, stands on the pending list with
+its figure, as the section on the tree estimate below gives.
+
+Placement pulled 85 cells into the channels, and the global routes had no
+overflow.
+The route stage read +0.150 ns of setup on the global routes after repair
+and +0.137 ns on the detailed routes, a loss of 0.013 ns against the bound
+of 0.10 ns, and no endpoint failed after detailed routing.
+The worst setup endpoint on the detailed routes is the enable of keyer 2's
+BIST engine clock gate, ``g_keyer[2].u_delay_line.u_engine_gate``.
+The ECO round found 27 slew and 19 capacitance violations at its 20%
+margins and inserted 7 buffers, found no setup endpoint below its margin of
+0.05 ns, and inserted 11 hold buffers.
+It ended at +0.118 ns of setup and +0.050 ns of hold at the fast corner on
+the flow's final extraction.
+The final stage found all 43,879 nets whole in its three SPEF files, so it
+joined and routed no net.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 2.0, 4a72fe4
-     - Release 2.1 candidate, d704978
+     - First release run, d704978
+     - Release run, a0ba732
    * - sign-off verdict
      - ``SIGNOFF PASS``, 29 passed
      - ``SIGNOFF FAIL``, 28 passed, parasitics failed
+     - ``SIGNOFF PASS``, 29 passed
    * - setup slack, ``func`` and ``bist``
      - +0.056 ns
      - +0.213 ns
+     - +0.118 ns
    * - hold slack, fast corner, every mode
      - +0.060 ns
      - +0.050 ns
+     - +0.049 ns
    * - ``shift`` setup slack
      - +0.561 ns
      - +0.834 ns
+     - +0.481 ns
    * - flow's final setup slack against sign-off's
      - -0.067 against +0.056 ns
      - +0.2126 against +0.2126 ns
+     - +0.1177 against +0.1177 ns
+   * - setup and hold slack with Liberty revision 0.1.4
+     - -0.067 ns setup
+     - +0.042 ns, +0.018 ns
+     - +0.018 ns, +0.019 ns
    * - tree estimate against extraction, worst region
      - 0.118 ns
      - 0.063 ns
+     - 0.085 ns
+   * - setup WNS, global routes after repair
+     - -0.017 ns
+     - +0.071 ns
+     - +0.150 ns
+   * - setup WNS, detailed routes
+     - -0.433 ns
+     - -0.214 ns
+     - +0.137 ns
    * - loss of setup WNS in detailed routing
      - 0.416 ns
      - 0.285 ns
+     - 0.013 ns
    * - endpoints failing after detailed routing
      - 5
      - 4
+     - 0
    * - setup endpoints repaired by the ECO round
      - 3
      - 7
+     - 0
+   * - hold buffers inserted by the ECO round
+     - 3
+     - 5
+     - 11
+   * - nets extracted in pieces
+     - 0
+     - 1
+     - 0
+   * - scan wire, longest scan hop
+     - not measured
+     - 135,291 um, 693 um
+     - 122,567 um, 298.9 um
    * - power at the peak workload
      - 90.64 mW
+     - 90.17 mW
      - 90.17 mW
    * - clock, sequential, macros, combinational
      - 10.61, 39.69, 24.33, 16.01 mW
      - 10.86, 39.74, 24.32, 15.24 mW
+     - 10.78, 39.70, 24.32, 15.36 mW
    * - static IR drop, ``VDD``
      - 0.420%
      - 0.489%
+     - 0.527%
    * - supply electromigration at 1.25 times
      - 47.3%
      - 44.7%
+     - 44.3%
    * - clock skew, port skew
      - 0.361 ns, 0.230 ns
      - 0.355 ns, 0.224 ns
+     - 0.403 ns, 0.223 ns
    * - mean ``clk`` arrival, slow corner
      - 2.824 ns
      - 2.694 ns
+     - 2.690 ns
    * - clock pin slew, typical corner
      - 116.7 ps
      - 129.2 ps
+     - 130.2 ps
    * - cells in the final layout
      - 44,416
      - 43,663
+     - 43,791
    * - cell area
      - 702,305 um2
      - 695,245 um2
+     - 696,800 um2
    * - wire length
      - 2,355,680 um
      - 2,336,525 um
+     - 2,326,446 um
    * - logic cells after synthesis
      - 33,503
+     - 33,507
      - 33,507
    * - ``clk`` trunk nets
      - 630
      - 651
+     - 626
 
-``signoff run --release`` was not run on this build, since its sign-off
-failed, and ``runs/signoff.csv`` keeps release 2.0's figures.
-The abstract in its views equals release 2.0's byte for byte.
+The ``shift`` setup slack fell from +0.834 to +0.481 ns, with its worst
+endpoint at ``u_preset_delay.read_enable_low``, and the cause of the change
+was not traced.
+Clock skew rose from 0.355 to 0.403 ns, under the 0.5 ns limit.
+
+The final layout timed with the kit's standard-cell Liberty files,
+revision 0.1.4, in place of sign-off's revision 0.1.3, as
+``make liberty-revision`` reports it:
+
+.. code-block:: text
+
+   worst slack of the final layout (ns), setup at the slow corner and hold at the fast corner
+   mode   check     0.1.3    0.1.4   change
+   func   setup    +0.118   +0.018   -0.100
+   func   hold     +0.050   +0.019   -0.031
+   bist   setup    +0.118   +0.018   -0.100
+   bist   hold     +0.050   +0.019   -0.031
+   shift  setup    +0.481   +0.343   -0.138
+   shift  hold     +0.050   +0.019   -0.031
+   revision 0.1.4: setup +0.018 ns, hold +0.019 ns, measured without a limit
+
+``make check-views`` on the views of the release run passed with
+``VIEWS PASS 27 checks``, and ``make check-views-faults`` failed each of
+its planted faults as it must.
+The abstract equals release 2.0's byte for byte.
 
 What was not checked
 --------------------
 
-The loss of setup WNS between global and detailed routes is 0.285 ns, over
-the bound of 0.10 ns, as above.
+The tree estimate misses its bound of 50 ps by region, with 0.085 ns, and
+the fast window of the tree stage still rests on the estimate alone.
 ``make timing-agreement`` compares the 200 worst endpoints of each side,
 setup at the slow corner and hold at the fast corner, and no other
 endpoints, hold at the slow corner, or the crossings' bounds.
-The trunk model's capacitance is fitted on release 2.0's tree, and the
-fast window of the tree stage still rests on the estimate alone.
+The cause of the lower ``shift`` setup slack was not traced.
+The scan order's bound of 364.6 um takes a crossing's sideways move as half
+a slice's width, a seventh of the core, while slice 0 is 454 um wide, and
+only the stop at placement holds the longest hop to it.
+The final stage's procedure that routes a split net again has not run
+inside the stage, since no net needed it, and its commands ran in a
+separate script on d704978's database.

@@ -359,7 +359,7 @@ The record of each run that decided something is named in the last column.
      - 0
      - 695,420
      - Release 2.1
-   * - Release run of release 2.1, clean build of d704978
+   * - First release run of release 2.1, clean build of d704978
      - whole sign-off, failed on parasitics, 90.17 mW
      - +0.213
      - 0.000
@@ -367,4 +367,40 @@ The record of each run that decided something is named in the last column.
      - 0
      - 0
      - 695,245
+     - Release 2.1
+   * - Final stage with the check of extracted nets, on d704978's ECO database
+     - final stage, sign-off's routing, parasitics, LVS, DRC and antenna
+     - +0.213
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 695,245
+     - Release 2.1
+   * - Scan order by region, on d704978's netlist
+     - global route after repair
+     - +0.150
+     - 0.000
+     - +0.029
+     - 0
+     -
+     - 695,519
+     - Release 2.1
+   * - Clean build of 7ebaf48
+     - whole sign-off, failed on a stale pending row, 90.17 mW
+     - +0.118
+     - 0.000
+     - +0.049
+     - 0
+     - 0
+     - 696,800
+     - Release 2.1
+   * - Release run of release 2.1, clean build of a0ba732
+     - whole sign-off, recorded, 90.17 mW
+     - +0.118
+     - 0.000
+     - +0.049
+     - 0
+     - 0
+     - 696,800
      - Release 2.1
