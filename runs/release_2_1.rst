@@ -832,9 +832,18 @@ revision 0.1.4, in place of sign-off's revision 0.1.3, as
    shift  hold     +0.050   +0.019   -0.031
    revision 0.1.4: setup +0.018 ns, hold +0.019 ns, measured without a limit
 
-``make check-views`` on the views of the release run passed with
-``VIEWS PASS 27 checks``, and ``make check-views-faults`` failed each of
-its planted faults as it must.
+``signoff run signoff/donousa_me.toml --release`` on the release run's
+build, run from 969471e, the commit that records the run, ended as below,
+with the kit's extra DRC rules not run over 10,000 cells:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS donousa_me: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make check-views`` from that commit on the views of the release run
+passed with ``VIEWS PASS 27 checks``, and ``make check-views-faults`` passed
+11 of 11, so each of its planted faults failed the check as it must.
 The abstract equals release 2.0's byte for byte.
 
 What was not checked
