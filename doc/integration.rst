@@ -221,7 +221,7 @@ The chip's TopVia2 and TopMetal2 are not part of that check.
 Clocks and resets
 -----------------
 
-``clk`` (148.5 MHz) and ``reg_clk`` (25 MHz) are asynchronous to each other.
+``clk`` (148.5 MHz) and ``reg_clk`` (up to 25 MHz) are asynchronous to each other.
 Every crossing between them passes a two-flop synchronizer or is qualified
 by one, so the chip need not relate their phases.
 

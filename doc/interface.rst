@@ -76,7 +76,7 @@ Ports
      - in
      - 1
      -
-     - register port clock, 25 MHz, asynchronous to ``clk``
+     - register port clock, up to 25 MHz, asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -176,8 +176,9 @@ Register port protocol
 #. The block drops ``reg_ack``.
 
 The host may start the next transfer in the cycle after ``reg_ack`` falls.
-With both clocks running and both domains out of reset, a transfer
-completes within 12 ``reg_clk`` cycles.
+With both clocks running and both domains out of reset, ``reg_ack``
+rises within 12 ``reg_clk`` cycles of the first edge at which ``reg_req``
+is high, and falls at the second edge at which ``reg_req`` is low.
 ``reg_rdata`` is 0 except while ``reg_ack`` is high after a read.
 
 Register map
@@ -337,8 +338,9 @@ Where requests meet
      - The keyer's clock gate opens and its delay line restarts, so the
        keyer path is blank until d words have been written.
    * - A keyer turned off
-     - The keyer's blend passes the picture below unchanged from the
-       swap on, whatever the keyer's registers hold.
+     - The keyer's blend passes the picture below, limited to 64 to 940
+       for Y and 64 to 960 for C, from the swap on, whatever the keyer's
+       registers hold.
    * - A read during a core reset
      - The request waits and is served after the reset with the default
        value.
@@ -350,8 +352,11 @@ Where requests meet
        not repeated.
    * - A core reset during a BIST run
      - The run is aborted, and done and fail read 0.
+       An enable that is still high when the core leaves reset starts a
+       new run.
    * - Register accesses during a BIST run
-     - They are served normally.
+     - They are served normally, and a pending commit swaps at the
+       reference frame start.
    * - Source pixels during a BIST run
      - Every path carries the blank word, and the output is black and
        invalid.

@@ -63,7 +63,8 @@ timing code, which travels with the pixel through the whole data path.
 
 A pixel is even when its program code is 10 or 11, and otherwise has the
 opposite parity of the pixel one cycle before it.
-The pixel after a core reset that is not a line start is odd.
+After a core reset, the word that leaves the delay lines at the first
+capture edge is odd unless it is a line start.
 Parity is judged at the keyers and again at the divide-out on the
 program path's code, which every path shares when the sources are
 aligned as intended.
@@ -73,8 +74,8 @@ Blank word
 
 The blank word is Y = 64, C = 512, key 0 and code 00.
 It is premultiplied black with a zero key, so a blend of a blank word
-leaves the picture below it unchanged in both the shaped and the unshaped
-case.
+passes the key below unchanged and the picture below limited by clampY
+and clampC, in both the shaped and the unshaped case.
 A path carries the blank word wherever no defined pixel exists: while its
 fill bus is not valid, while its source select is 12 to 15, while the
 delay line has not yet been refilled after a restart, and while the memory
@@ -280,7 +281,7 @@ Blend i, for a keyer that is on, forms
 * A(i) = min(1023, k + ((A(i-1) inv(k) + 512) >> 10)).
 
 A keyer that is off is taken as k = 0 and F' = (64, 512), which passes
-V and A through unchanged.
+A through unchanged and V limited by clampY and clampC.
 The blend forces this from the keyer's on bit in logic outside the
 keyer's clock gate, so the keyer's registers never need to be clocked to
 clear its contribution.
@@ -325,6 +326,7 @@ one clock edge, the swap edge s.
 * Commit: the host writes the registers of a change and then sets commit.
   The swap edge is the edge after the capture edge of the next frame
   start of the reference bus, and commit clears at it.
+  A frame start captured at the edge of the commit's write counts.
 * Update-now: a write of the update-now bit swaps at the edge of that
   write, and clears a pending commit.
 * Cancel: a write of ``CONTROL`` with commit 0 clears a pending commit at
@@ -362,8 +364,9 @@ Every setting has one edge at which the data path samples it:
 The frame-start pixel of the reference bus has its source select sampled
 at edge s + 1, so every stage processes it and all later pixels with the
 new bank.
-The pipeline and the longest delay hold at most L + 511 pixels, so a
-vertical blanking of at least 547 cycles keeps every pixel of a frame on
+A swap can raise a path's delay to 511 while its old source lies up to
+511 cycles after the reference, so a vertical blanking of at least 1,024
+cycles, which every BT.709 format has, keeps every pixel of a frame on
 one bank.
 The reference should be the earliest-timed bus and never the re-entered
 one.
@@ -554,12 +557,15 @@ before and after.
 
 ``test_mbist_done`` rises when the run is complete, and the sticky
 ``test_mbist_fail`` is high if any read differed.
-Both hold until the next run starts or a core reset.
+Both hold until the hold of the next run rises at a + 2, or a core
+reset.
 When the enable falls, the BIST releases the macros and every delay line
 restarts.
 A fall before the run is complete stops it, and ``test_mbist_done`` stays
 low.
 A core reset during a run is an abort.
+An enable that is still high when the core leaves reset starts a new
+run, with a at the first capture edge.
 The macros' BIST and port enables go low at once, and their contents are
 undefined, which the restart of every delay line covers.
 
@@ -616,6 +622,8 @@ cycle after they fall and 2 cycles that collect the last comparisons.
 
 A stopped run issues no operation after edge a + 1, then passes through
 the same idle cycles as a complete run.
+A rise before the last run's hold is withdrawn counts as a rise at the
+edge of the withdrawal.
 The keyers' clock gates are held open from the hold until the edge at
 which the delay lines restart.
 
