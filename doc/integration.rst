@@ -338,6 +338,9 @@ In ``test_mode`` both take effect straight from the pins.
        ``reg_rst_n`` rises. A request that is high then is served as a new
        transfer.
 
+A read in flight when ``rst_n`` falls returns the value from before the
+reset where the core performed it first, or the default value where the
+core serves it after the reset.
 A core reset after the acknowledge, with ``reg_req`` still high, keeps
 ``reg_ack`` high until ``reg_req`` falls and does not repeat the write.
 A core reset during a BIST run aborts it, and done and fail read 0.

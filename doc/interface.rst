@@ -344,6 +344,10 @@ Where requests meet
    * - A read during a core reset
      - The request waits and is served after the reset with the default
        value.
+   * - A read in flight when a core reset asserts
+     - The read returns the value from before the reset where the core
+       performed it first, or the default value where the core serves it
+       after the reset.
    * - A read or write during a register port reset
      - The transfer is abandoned.
        A write that the core has started lands whole.

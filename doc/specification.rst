@@ -391,7 +391,8 @@ The BIST sequencer's gate is open while the synchronized
 The other gates serve registers that hold their value in most cycles of
 the peak workload.
 Each is open in every cycle that ends with an edge at which a register
-behind it can take a new value, and in reset.
+behind it can take a new value, and all but the read gate are open in
+reset.
 A register behind one of these gates keeps the load condition that it has
 without the gate, so with the gate open in ``test_mode`` it behaves as in
 release 1.2.
@@ -487,7 +488,11 @@ scan shift cannot reset a domain.
 Core reset
 ~~~~~~~~~~
 
-While ``rst_n`` is low every core register is at its reset value.
+While ``rst_n`` is low every core register but the read data is at its
+reset value.
+The read data has no reset and keeps the value of the last read, so that
+the register port can still return a read that the core performed before
+the reset.
 The output goes invalid at once and carries black with key 0.
 The settings, both banks and the reference bus return to their defaults,
 a pending commit is dropped, and the BIST stops and clears its result.

@@ -119,10 +119,10 @@ module me_settings #(
 
     // The banks, the reference and the read data are clocked only in the
     // cycles in which they load. Each register keeps its load condition, so
-    // it behaves as before when test mode holds its gate open. Every gate is
-    // also open in reset, so that the registers take their reset values at
-    // the edges of the reset as before, even where a simulation starts with
-    // the reset low and gives it no falling edge.
+    // it behaves as before when test mode holds its gate open. The write and
+    // swap gates are also open in reset, so that the banks and the reference
+    // take their reset values at the edges of the reset, even where a
+    // simulation starts with the reset low and gives it no falling edge.
     me_clock_gate u_write_gate (
         .clk        (clk),
         .enable     (write_access || !reset_n),
@@ -139,7 +139,7 @@ module me_settings #(
 
     me_clock_gate u_read_gate (
         .clk        (clk),
-        .enable     (read_access || !reset_n),
+        .enable     (read_access),
         .test_enable(test_mode),
         .gated_clk  (read_clk)
     );
@@ -262,10 +262,11 @@ module me_settings #(
         end
     end
 
-    always_ff @(posedge read_clk or negedge reset_n) begin
-        if (!reset_n) begin
-            read_data <= '0;
-        end else if (read_access) begin
+    // The read data has no reset. The port can capture it after a core reset
+    // on an acknowledge that it synchronized before the reset, so the reset
+    // must not clear it. The handshake qualifies it like any held data.
+    always_ff @(posedge read_clk) begin
+        if (read_access) begin
             read_data <= read_value;
         end
     end

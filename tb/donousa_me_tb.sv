@@ -1451,6 +1451,21 @@ module donousa_me_tb;
                 expect_register(keyer_address(1, 4'h4), 16'h0100, "a read during core reset returns the default");
             end
         join
+
+        // A core reset is swept across a read in flight, one clk cycle further each time. The read
+        // returns the value from before the reset or the default, and never a third value.
+        for (int offset = 0; offset < 48; offset++) begin
+            write_register(keyer_address(1, 4'h4), 16'h0298);
+            fork
+                read_register(keyer_address(1, 4'h4), data);
+                begin
+                    wait_cycles(offset);
+                    core_reset(2);
+                end
+            join
+            if (data !== 16'h0298 && data !== 16'h0100)
+                error($sformatf("a read with a core reset %0d cycles after it was posted returns 0x%04h", offset, data));
+        end
         raster_origin = reset_first_edge + 100;
         host.set_background(0, 1, 600, 20, 0, 1'b0);
         host.set_keyer(1, 1'b1, 1'b0, 3, 6, 0, 12'h100, 0);
