@@ -59,9 +59,9 @@ proc tree_load {iterm} {
     return [list 1 [$output getNet]]
 }
 
-# Nets below a clock port, through buffers, inverters and clock gates, whose loads are all such cells. The
-# port's own net is not part of the trunk. Inverters count as tree cells because the tree builder hangs
-# inverters with an open output beside leaf buffers as dummy loads, and their net is still above the leaves.
+# The clock port's own net and the nets below it, through buffers, inverters and clock gates, whose loads are
+# all such cells. Inverters count as tree cells because the tree builder hangs inverters with an open output
+# beside leaf buffers as dummy loads, and their net is still above the leaves.
 proc trunk_nets {port} {
     set bterm [$::block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -91,7 +91,7 @@ proc trunk_nets {port} {
                 incr other_loads
             }
         }
-        if {$net ne $port_net && $loads && !$other_loads} {
+        if {$loads && !$other_loads} {
             lappend trunk $net
         }
     }
@@ -139,28 +139,42 @@ proc wire_segments {wire} {
 }
 
 # The detailed router (TritonRoute, FlexDRWorker::routeNet_prep and splitPathSeg) draws a wire with a non-default
-# rule at the default width inside a box around each cell pin of the net. The box is the bounding box of the pin's
+# rule at the default width inside a box around each pin of the net. The box is the bounding box of the pin's
 # access points grown by three pitches of their layer, on that layer and, from Metal1, the layer above. Its upper
 # edges are rounded up to the next line of the routing grid, and a taper runs on to one grid line beyond either
 # edge, so the region reaches one grid step further on the upper side. The pin's box stands in for the box of its
-# access points, which it contains, and the track pitch of each direction for a grid step.
-proc taper_region {iterm} {
+# access points, which it contains, and the track pitch of each direction for a grid step. A port's pin is taken
+# like a cell's.
+proc taper_region {kind pin} {
+    set layers {}
+    if {$kind eq "port"} {
+        foreach bpin [$pin getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend layers [$box getTechLayer]
+            }
+        }
+        set name [$pin getName]
+    } else {
+        foreach mpin [[$pin getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                lappend layers [$shape getTechLayer]
+            }
+        }
+        set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    }
     set low 0
     set high 0
-    foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach shape [$mpin getGeometry] {
-            set layer [$shape getTechLayer]
-            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-            set level [$layer getRoutingLevel]
-            if {!$low || $level < $low} {
-                set low $level
-                set pitch [$layer getPitch]
-            }
-            set high [expr {max($high, $level)}]
+    foreach layer $layers {
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        set level [$layer getRoutingLevel]
+        if {!$low || $level < $low} {
+            set low $level
+            set pitch [$layer getPitch]
         }
+        set high [expr {max($high, $level)}]
     }
     if {!$low} {
-        return -code error "no routing layer in pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        return -code error "no routing layer in pin $name"
     }
     if {$low == 1} {
         set high 2
@@ -197,7 +211,7 @@ proc taper_region {iterm} {
     set step_x [dict get $steps VERTICAL]
     set step_y [dict get $steps HORIZONTAL]
 
-    set box [$iterm getBBox]
+    set box [$pin getBBox]
     set radius [expr {3 * $pitch}]
     return [list $low $high [expr {[$box xMin] - $radius - $step_x}] [expr {[$box yMin] - $radius - $step_y}] \
         [expr {[$box xMax] + $radius + 2 * $step_x}] [expr {[$box yMax] + $radius + 2 * $step_y}]]
@@ -253,8 +267,9 @@ if {[catch {
                 lappend problems "no wire segment"
                 dict incr counts unrouted
             }
-            set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
-            set regions [lmap iterm [$net getITerms] {taper_region $iterm}]
+            set pins [lmap pin [concat [$net getITerms] [$net getBTerms]] {$pin getBBox}]
+            set regions [concat [lmap iterm [$net getITerms] {taper_region cell $iterm}] \
+                [lmap bterm [$net getBTerms] {taper_region port $bterm}]]
             set narrow 0
             set narrow_length 0
             set reach 0

@@ -94,7 +94,7 @@ proc assign_trunk_rule {} {
                 set leaf 1
             }
         }
-        if {!$leaf && [llength $next] && ![llength [$net getBTerms]]} {
+        if {!$leaf && [llength $next]} {
             lappend trunk $net
             if {[$net getNonDefaultRule] eq "NULL"} {
                 assign_ndr -ndr clock_trunk -net [$net getName]

@@ -1,8 +1,9 @@
 # Trunk nets, from the root to the level above the leaf buffers, feed only buffers and clock gates. They
 # take double width at the default spacing. Double spacing as well overflowed the channels' tracks, and the
-# global router then took the rule off delay lines' trunk nets. The clock ports' own nets keep the default
-# rule, since their pins stand one track from their neighbours. The estimates of placement parasitics read the
-# rule, so the tree's buffers are sized for the double-width wire.
+# global router then took the rule off delay lines' trunk nets. The clock ports' own nets take it too, from
+# the pin to the root buffers, and the router draws them at the default width only inside the pin's taper.
+# The estimates of placement parasitics read the rule, so the tree's buffers are sized for the double-width
+# wire.
 create_ndr -name clock_trunk -width *2
 assign_trunk_rule
 set_propagated_clock [all_clocks]

@@ -4,7 +4,7 @@
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set ruled {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]} {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
         continue
     }
     set tree_loads 0

@@ -35,16 +35,17 @@ else
 fi
 
 # Each fault is planted on one trunk net of a copy. The check must fail on that net for the fault's reason, which
-# the clean run must not show for it: narrow segments (the whole wire, or one piece past a pin's taper region or on a
-# layer above it), no rule, or no wire.
+# the clean run must not show for it: narrow segments (the whole wire of a buffer's net or of the clock port's net,
+# or one piece past a pin's taper region or on a layer above it), no rule, or no wire.
 declare -A reasons=(
     [narrowed]='[0-9]+ of [0-9]+ segments under twice the default width'
+    [port_narrowed]='[0-9]+ of [0-9]+ segments under twice the default width'
     [unruled]='no non-default rule'
     [unrouted]='not routed'
     [beyond_taper]='[0-9]+ of [0-9]+ segments under twice the default width'
     [above_taper]='[0-9]+ of [0-9]+ segments under twice the default width'
 )
-for fault in narrowed unruled unrouted beyond_taper above_taper; do
+for fault in narrowed port_narrowed unruled unrouted beyond_taper above_taper; do
     if ! FAULT=$fault INPUT=$database OUTPUT=$work/$fault.odb openroad_run $here/trunk_fault.tcl \
             > "$work/$fault.plant.log" 2>&1 || ! grep -q '^planted ' "$work/$fault.plant.log"; then
         echo "$fault: the fault could not be planted (see $work/$fault.plant.log)"
@@ -92,8 +93,8 @@ else
 fi
 
 if [ $failures -ne 0 ]; then
-    echo "CLOCK TRUNK BAD INPUTS FAIL $failures of 7 runs not as expected ($database)"
+    echo "CLOCK TRUNK BAD INPUTS FAIL $failures of 8 runs not as expected ($database)"
     exit 1
 fi
-echo "CLOCK TRUNK BAD INPUTS PASS the clean database passed, each of 5 bad inputs failed and a piece on the edge of\
+echo "CLOCK TRUNK BAD INPUTS PASS the clean database passed, each of 6 bad inputs failed and a piece on the edge of\
  a taper region passed ($database)"

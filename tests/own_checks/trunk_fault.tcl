@@ -2,22 +2,30 @@ read_db $::env(INPUT)
 set block [ord::get_db_block]
 set fault $::env(FAULT)
 
-# the net of the first buffer below clk, which must carry a rule and a wire
+# the net of clk itself, or of the first buffer below it, which must carry a rule and a wire
 set victim NULL
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-    if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} continue
-    set net [[[$iterm getInst] findITerm X] getNet]
-    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-        set victim $net
-        break
+set port_net [[$block findBTerm clk] getNet]
+if {$fault eq "port_narrowed"} {
+    if {[$port_net getNonDefaultRule] ne "NULL" && [$port_net getWire] ne "NULL"} {
+        set victim $port_net
+    }
+} else {
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} continue
+        set net [[[$iterm getInst] findITerm X] getNet]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            set victim $net
+            break
+        }
     }
 }
 if {$victim eq "NULL"} {
-    error "no buffer below clk drives a net with a rule and a wire"
+    error "no net with a rule and a wire for the fault $fault"
 }
 
 switch $fault {
-    narrowed {
+    narrowed -
+    port_narrowed {
         # Every segment and via is read back and written again as a path of its own without the rule, so the
         # geometry keeps its place and takes the layer's default width. The net keeps its rule.
         set elements {}
