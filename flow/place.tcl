@@ -400,12 +400,27 @@ for {set index 0} {$index < $core_chains} {incr index} {
     lappend chains $index clk [scan_chain [shorten_order $order $parts 300] $index]
     dict set plans $index $plan
 }
+# The register port's chain takes the plan of a slice over the regions that its registers occupy, since the
+# placer may put one of them into a channel beside the centre band.
+lassign [slice_plan $port_registers $regions $channels $gaps] crossing_west plan
+set centre [lsearch -exact $plan centre]
+set order {}
 set parts [dict create]
-foreach inst $port_registers {
-    dict set parts $inst 0
+foreach region $plan {
+    set members [lmap inst $port_registers {expr {[dict get $regions $inst] eq $region ? $inst : [continue]}}]
+    if {$region eq "centre"} {
+        lappend order {*}[serpentine $members 2 $crossing_west]
+    } elseif {[lsearch -exact $plan $region] < $centre} {
+        lappend order {*}[serpentine $members 1 [expr {!$crossing_west}]]
+    } else {
+        lappend order {*}[serpentine $members 2 $crossing_west]
+    }
+    foreach inst $members {
+        dict set parts $inst [lsearch -exact $plan $region]
+    }
 }
-lappend chains 7 reg_clk [scan_chain [shorten_order [serpentine $port_registers 2 1] $parts 300] 7]
-dict set plans 7 centre
+lappend chains 7 reg_clk [scan_chain [shorten_order $order $parts 300] 7]
+dict set plans 7 $plan
 
 # Spare cells for metal-only changes stand in groups beside the logic that a functional change would most likely
 # touch, and in each delay line's channel. Every input is tied low and every output is left open. The cells and
