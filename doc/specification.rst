@@ -488,11 +488,12 @@ scan shift cannot reset a domain.
 Core reset
 ~~~~~~~~~~
 
-While ``rst_n`` is low every core register but the read data is at its
-reset value.
-The read data has no reset and keeps the value of the last read, so that
-the register port can still return a read that the core performed before
-the reset.
+While ``rst_n`` is low every core register is at its reset value, except
+the read data and the core's side of the register handshake, which have no
+reset.
+A request that the core acknowledged before the reset stays acknowledged
+until it falls, and the read data keeps its value, so the register port
+returns a read that the core performed before the reset.
 The output goes invalid at once and carries black with key 0.
 The settings, both banks and the reference bus return to their defaults,
 a pending commit is dropped, and the BIST stops and clears its result.
@@ -532,8 +533,9 @@ its request to the core at once and keeps ``reg_ack`` high until
 ``reg_req`` falls.
 It accepts no new request until the synchronized core acknowledge is low
 again.
-A core reset after the acknowledge therefore neither drops ``reg_ack``
-early nor repeats the write.
+A core reset after the core's acknowledge neither withdraws it nor
+repeats the access, so ``reg_ack`` does not drop early, a write is not
+repeated and a read returns the data from before the reset.
 
 Memory BIST
 -----------

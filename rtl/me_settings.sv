@@ -65,26 +65,27 @@ module me_settings #(
     logic                         read_clk;
     logic                         swap_clk;
 
+    // The core's side of the handshake has no core reset. A reset that
+    // withdrew an acknowledge which the port had already synchronized would
+    // let the core serve the request again after the reset and load the read
+    // data while the port captures it. In reset the core acknowledges no new
+    // request, and an acknowledged request falls as usual.
     me_synchronizer u_request_synchronizer (
         .clk     (clk),
-        .reset_n (reset_n),
+        .reset_n (1'b1),
         .async_in(request),
         .sync_out(request_sync)
     );
 
-    // one access on each rising request
-    assign access = request_sync && !acknowledge;
+    // one access on each rising request, outside reset
+    assign access = request_sync && !acknowledge && reset_n;
     assign write_access = access && write;
     assign read_access = access && !write;
     assign control_write = write_access && (address == 8'h00);
     assign update_now = control_write && write_data[1];
 
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            acknowledge <= 1'b0;
-        end else begin
-            acknowledge <= request_sync;
-        end
+    always_ff @(posedge clk) begin
+        acknowledge <= request_sync && (acknowledge || reset_n);
     end
 
     // commit at the reference frame start
@@ -262,9 +263,8 @@ module me_settings #(
         end
     end
 
-    // The read data has no reset. The port can capture it after a core reset
-    // on an acknowledge that it synchronized before the reset, so the reset
-    // must not clear it. The handshake qualifies it like any held data.
+    // The read data has no reset, since the port can capture it after a core
+    // reset on an acknowledge from before the reset.
     always_ff @(posedge read_clk) begin
         if (read_access) begin
             read_data <= read_value;

@@ -97,9 +97,15 @@ module settings_gate_miter #(
     );
 
     // run starts in reset
+    // The handshake and the read data have no reset, so both sides start
+    // them from one unknown value.
     always_comb begin
         if (!started) begin
             assume (!reset_n);
+            assume (u_gated.u_request_synchronizer.first_stage == u_ungated.u_request_synchronizer.first_stage
+                    && u_gated.request_sync == u_ungated.request_sync
+                    && gated_acknowledge == ungated_acknowledge
+                    && gated_read_data == ungated_read_data);
         end
     end
 
@@ -128,20 +134,8 @@ module settings_gate_miter #(
     end
 
     // read data, behind u_read_gate
-    // The read data keeps its value through a core reset, where the ungated
-    // side clears it, so the two agree from the first read after a reset on.
-    logic read_since_reset;
-
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            read_since_reset <= 1'b0;
-        end else if (u_gated.read_access) begin
-            read_since_reset <= 1'b1;
-        end
-    end
-
     always_comb begin
-        read_data_equal: assert (!read_since_reset || gated_read_data == ungated_read_data);
+        read_data_equal: assert (gated_read_data == ungated_read_data);
     end
 
     // registers on the free-running clock and the swap strobe

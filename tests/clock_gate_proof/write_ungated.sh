@@ -15,10 +15,12 @@ for module in $changed; do
         git show "$release:rtl/$module.sv" | sed -E 's/\bme_(settings|delay_line|compositor|mix|register_port)\b/ungated_\1/g'
     } > "$out/ungated_${module#me_}.sv"
 done
-# Revision 1, the cancel of a pending commit and the revision in IDENTITY, goes into the ungated settings too,
-# so that the proof compares only the gating.
+# Revision 1, the cancel of a pending commit and the revision in IDENTITY, and the handshake and read data
+# without a core reset go into the ungated settings too, so that the proof compares only the gating.
 patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < tests/clock_gate_proof/revision_1.patch
-sed -i '1s/ of \([0-9a-f]*\)\. Do not edit\./ of \1 with revision_1.patch applied. Do not edit./' "$out/ungated_settings.sv"
+patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < tests/clock_gate_proof/core_reset_handshake.patch
+sed -i '1s/ of \([0-9a-f]*\)\. Do not edit\./ of \1 with revision_1.patch and core_reset_handshake.patch applied. Do not edit./' \
+    "$out/ungated_settings.sv"
 for module in $unchanged; do
     git show "$release:rtl/$module.sv" | sha1sum | sed "s|-\$|rtl/$module.sv|"
 done > "$out/shared.sha1"
