@@ -738,6 +738,8 @@ a gap.
 
 The top band comes last because a chain may not end on a capture register,
 and in some slices the part of a north channel holds nothing else.
+Chain 7 visits the regions that its registers occupy in the same order of
+parts, with its centre band part in two row bands and no top band.
 A 2-opt pass then shortens each part, with the chain's end free, and never
 moves a register from one part to another.
 
