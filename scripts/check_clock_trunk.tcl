@@ -61,7 +61,8 @@ proc tree_load {iterm} {
 
 # The clock port's own net and the nets below it, through buffers, inverters and clock gates, whose loads are
 # all such cells. Inverters count as tree cells because the tree builder hangs inverters with an open output
-# beside leaf buffers as dummy loads, and their net is still above the leaves.
+# beside leaf buffers as dummy loads, and their net is still above the leaves. An antenna diode is no load
+# here, since the flow puts one beside the block's inputs and the router's repair may put one on any net.
 proc trunk_nets {port} {
     set bterm [$::block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -76,7 +77,7 @@ proc trunk_nets {port} {
         set loads 0
         set other_loads 0
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
             incr loads
             lassign [tree_load $iterm] tree_cell below
             if {!$tree_cell} {
@@ -180,10 +181,12 @@ proc taper_region {kind pin} {
         set high 2
     }
 
-    # grid steps from the preferred tracks of the region's layers
+    # Grid steps come from the preferred tracks of the region's layers. A port pin on one layer has tracks in
+    # one direction only there, so the layer above gives the other.
     if {![dict exists $::grid_steps $low $high]} {
         set steps [dict create HORIZONTAL inf VERTICAL inf]
-        for {set level $low} {$level <= $high} {incr level} {
+        set top [expr {$low == $high ? $high + 1 : $high}]
+        for {set level $low} {$level <= $top} {incr level} {
             set layer [$::tech findRoutingLayer $level]
             set grid [$::block findTrackGrid $layer]
             if {$grid eq "NULL"} {
@@ -203,7 +206,7 @@ proc taper_region {kind pin} {
             }
         }
         if {[dict get $steps HORIZONTAL] == inf || [dict get $steps VERTICAL] == inf} {
-            return -code error "no track step in both directions on routing levels $low to $high"
+            return -code error "no track step in both directions on routing levels $low to $top"
         }
         dict set ::grid_steps $low $high $steps
     }
