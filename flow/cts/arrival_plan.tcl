@@ -26,7 +26,7 @@ set planned [dict map {pin offset} $offsets {expr {$base + $offset}}]
 
 proc lateness {pins} {
     set values [lmap pin $pins {expr {[late_arrival $pin] - [dict get $::planned $pin]}}]
-    return [list [mean $values] [tcl::mathfunc::max {*}$values]]
+    return [list [mean $values] [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
 }
 
 proc estimate_nets {inst} {
@@ -84,12 +84,16 @@ foreach entry [lsort -integer -index 0 $order] {
     set inst [lindex $entry 1]
     set below [lmap pin [registers_below [[cell_output $inst] getNet]] {expr {[dict exists $planned $pin] ? $pin : [continue]}}]
     if {![llength $below]} continue
+    # A subtree whose earliest register lies within 0.03 ns of the early tolerance also takes the largest delay
+    # that leaves its latest register 0.03 ns inside the late one, since legalization and timing repair move
+    # single registers by that much either way.
     while 1 {
-        lassign [lateness $below] early late
-        set wanted [expr {min(-$early, $arrival_tolerance - 0.03 - $late)}]
+        lassign [lateness $below] early late earliest
+        set room [expr {$arrival_tolerance - 0.03 - $late}]
+        set wanted [expr {min(-$early, $room)}]
         set master ""
         foreach {candidate delay} $delay_masters {
-            if {$delay <= $wanted + 0.06} {
+            if {$delay <= $wanted + 0.06 || ($earliest < 0.03 - $arrival_tolerance && $delay <= $room)} {
                 set master $candidate
                 break
             }
