@@ -230,6 +230,8 @@ serves 5,219 registers and the 48 clock pins of the SRAMs.
 It is built by the project's own clock tree stage, as the physical plan
 describes, and runs from the port through a root buffer and a trunk routed
 at double width to leaf buffers of at most eight registers.
+The port's own net, 345.8 um from the pin to the root buffer, is at single
+width, and so is ``reg_clk``'s.
 Besides the clock gate of each keyer's delay line and keyer, the one of the
 divide-out and the one of the BIST engine, gates serve the register groups
 that hold in most cycles, as the clock gate section of the specification

@@ -132,13 +132,13 @@ The tool's own tree builder is not used, since its H-tree halves the sink
 region at every level and reached the registers of release 1.2 through 17
 or 18 cells, as ``runs/clock_tree_1_3.rst`` shows.
 
-The trunk, from the root to the level above the leaf buffers, is routed at
-double width, which the derating of the requirements calls for, and at the
-default spacing.
+The trunk, from the clock port's pin to the level above the leaf buffers,
+is routed at double width, which the derating of the requirements calls
+for, and at the default spacing.
 With double spacing as well, the global router overflowed the channels and
 took the rule off delay lines' trunk nets.
 The clock tree stage gives the rule to the nets that feed only buffers and
-clock gates.
+clock gates, the nets of the ``clk`` and ``reg_clk`` ports among them.
 The detailed router draws a trunk wire at the default width near each cell
 pin (OpenROAD TritonRoute, ``FlexDRWorker::routeNet_prep`` and
 ``FlexDRWorker::splitPathSeg``).
@@ -252,6 +252,9 @@ whose registers are all early gets a delay cell in front of its input, a
 or ``sg13g2_buf_1`` by the delay still missing.
 An early subtree thus takes its delay once at its top, and not at every
 leaf.
+A subtree whose earliest register lies more than 0.07 ns early takes the
+largest delay cell that keeps its latest register within 0.07 ns, since
+legalization and timing repair move single registers by up to 0.03 ns.
 A delay cell that takes the subtree's latest register past 0.07 ns is taken
 out again.
 

@@ -404,3 +404,39 @@ The record of each run that decided something is named in the last column.
      - 0
      - 696,800
      - Release 2.1
+   * - Rebuild of release 2.1 from 399d588
+     - final layout, clock-trunk fails on both port nets
+     - +0.118
+     - 0.000
+     - +0.050
+     - 0
+     -
+     - 696,800
+     - Release 2.2 mends
+   * - Port nets on the trunk rule, 9b03b2b
+     - placement, stopped on chain 7's plan
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.2 mends
+   * - Port nets on the trunk rule, 50ce91c
+     - detailed route, clock-trunk passes, stopped there
+     - +0.090
+     - 0.000
+     - +0.018
+     - 0
+     - 0
+     - 698,920
+     - Release 2.2 mends
+   * - Handshake without core reset, 4cf95a0
+     - clock tree, stopped 0.101 ns early in the centre band
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.2 mends
