@@ -137,13 +137,31 @@ another 3 ps.
 A subtree whose earliest register is more than 0.07 ns early now takes the
 largest delay cell that keeps its latest register within 0.07 ns.
 
+On 7c307be the tree stage then passed its plan with 344 delay cells, 39
+more than before:
+
+.. code-block:: text
+
+   lateness after timing repair, centre: -0.081 -0.017 0.082 ns
+   lateness after timing repair, channels: -0.067 -0.003 0.057 ns
+
+The same run read setup -0.742 ns and TNS -20.470 ns on the global routes
+after repair, against +0.083 ns in the run of 50ce91c.
+The worst path runs from ``u_settings.reference[1]`` into keyer 0's
+``read_enable_low``, the path class that bound releases 2.0 and 2.1, and
+its launch and capture clocks stand within 0.02 ns of the plan.
+Of its 9.878 ns of arrival, 1.164 ns is one ``sg13g2_nand4_1``,
+``_38659_``, driving 0.074 pF at a slew of 1.362 ns, which the repair at
+global route did not resize.
+The cause of that placement has not been traced.
+
 What is open
 ------------
 
 * No layout with both mends has reached sign-off, and no release run was
   made.
-* The tree stage with the early rule has run once on 7c307be's netlist, as
-  given in ``runs/runs.rst``, and no later stage has run on it.
+* The run of 7c307be misses setup by 0.742 ns on its global routes after
+  repair, and no run of it reached a final layout within the record.
 * The tree stage still estimates the port nets with release 2.0's model of
   a single-width port net.
 * A core reset that asserts at the ``clk`` edge of an access itself can

@@ -440,3 +440,12 @@ The record of each run that decided something is named in the last column.
      -
      -
      - Release 2.2 mends
+   * - Early rule of the arrival plan, 7c307be
+     - global route after repair
+     - -0.742
+     - -20.470
+     - +0.026
+     - 0
+     -
+     - 699,905
+     - Release 2.2 mends
