@@ -154,14 +154,24 @@ Of its 9.878 ns of arrival, 1.164 ns is one ``sg13g2_nand4_1``,
 ``_38659_``, driving 0.074 pF at a slew of 1.362 ns, which the repair at
 global route did not resize.
 The cause of that placement has not been traced.
+Its detailed routes read setup -0.868 ns, TNS -22.819 ns and hold
++0.016 ns at the fast corner, with no DRC marker, and the trunk check
+passes on them:
+
+.. code-block:: text
+
+   CLOCK TRUNK PASS clk 737 nets, 69270.4 um in 8395 segments, 2504 pin tapers of 3104.3 um in all;
+   reg_clk 5 nets, 902.4 um in 89 segments, 20 pin tapers of 26.6 um in all
+
+The run was left there, before the ECO round.
 
 What is open
 ------------
 
 * No layout with both mends has reached sign-off, and no release run was
   made.
-* The run of 7c307be misses setup by 0.742 ns on its global routes after
-  repair, and no run of it reached a final layout within the record.
+* The run of 7c307be misses setup by 0.868 ns on its detailed routes, and
+  no run with both mends reached the ECO round or a final layout.
 * The tree stage still estimates the port nets with release 2.0's model of
   a single-width port net.
 * A core reset that asserts at the ``clk`` edge of an access itself can

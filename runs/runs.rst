@@ -449,3 +449,12 @@ The record of each run that decided something is named in the last column.
      -
      - 699,905
      - Release 2.2 mends
+   * - Early rule of the arrival plan, 7c307be
+     - detailed route, clock-trunk passes, stopped there
+     - -0.868
+     - -22.819
+     - +0.016
+     - 0
+     - 0
+     - 701,102
+     - Release 2.2 mends
