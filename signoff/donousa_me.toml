@@ -62,7 +62,7 @@ reason = "the port holds direction, address and data while its request is high, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_settings.read_data"]
-reason = "the core loads its read data only at a read access, a cycle before it raises its acknowledge, and neither a core reset nor a new access changes it until the request falls, and the port captures it only after the synchronized acknowledge"
+reason = "the core loads its read data only at a read access, at the clk edge at which it raises its acknowledge, and neither a core reset nor a new access changes it until the request falls, and the port captures it only after the synchronized acknowledge"
 
 # memory BIST enable
 [[crossing]]
