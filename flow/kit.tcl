@@ -83,10 +83,19 @@ proc set_clock_wire {model} {
 # Every electrical repair keeps a fifth of each slew and capacitance limit in hand. Routed wires grew a repair
 # buffer's load from under 300 fF to 407 fF, and the antenna diodes that come after the last repair added
 # slew to the test_mode net.
+#
+# The repair also holds every net to a slew of 1.0 ns, against the library's 2.51 ns, and the library's own
+# limits come back for every later check. At the library's limit a nand4_1 drove 0.074 pF of the settings'
+# reference net at a slew of 1.36 ns, 1.16 ns of delay that no later timing repair took out.
+set repair_slew_limit 1.0
+set library_slew_limit 2.51
+
 proc repair_design_with_test_pins {} {
     set test_pins [get_ports {scan_en test_mode}]
     unset_case_analysis $test_pins
+    set_max_transition $::repair_slew_limit [current_design]
     repair_design -slew_margin 20 -cap_margin 20
+    set_max_transition $::library_slew_limit [current_design]
     set_case_analysis 0 $test_pins
 }
 
