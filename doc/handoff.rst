@@ -4,23 +4,24 @@ Donousa-ME hand-off views
 The block is handed to chip integration as its final layout together with
 the views that the chip's flow reads: an abstract, the netlist, parasitics,
 a timing model for each corner and the constraints of each mode.
-The views handed over are those of release 2.1, which runs ``clk`` at
+The views handed over are those of release 2.2, which runs ``clk`` at
 148.5 MHz and carries revision 1 in its RTL.
-They are built by ``make signoff`` from commit a0ba732.
+They are built by ``make signoff`` from commit 4896ef5.
 ``make -C flow all`` builds the final layout in ``build/final`` and the
 views in ``build/views``, and ``make signoff`` runs the same build before it
 signs them off.
 No view is kept in the repository.
 
-Release 2.1 is synthesized, placed and routed afresh by the normal flow,
+Release 2.2 is synthesized, placed and routed afresh by the normal flow,
 and every view is written from its own layout.
+It replaces release 2.1, built from commit a0ba732.
 Release 2.0, built from commit 4a72fe4, was the first layout at 148.5 MHz,
 and release 1.4, built from commit da582ea, was revision 1 made in metal on
 release 1.3's layout.
-The ports, the outline and the supply grid of release 2.1 are those of
-release 2.0 and 1.4.
-The abstract of release 2.1's release run equals release 2.0's byte for
-byte, so a chip that reads release 2.0's abstract keeps it.
+The ports, the outline and the supply grid of release 2.2 are those of
+releases 2.1, 2.0 and 1.4.
+The abstract of release 2.2's release run equals release 2.1's byte for
+byte, so a chip that reads release 2.1's abstract keeps it.
 The netlist, parasitics, timing models and constraints are new, and the
 chip must read them.
 
@@ -96,22 +97,22 @@ Sources against sign-off
 The parasitics are the final stage's extraction, OpenRCX with the kit's
 rules in ``libs.tech/librelane/openrcx``.
 Sign-off extracts the final layout with the same rules and scales, and on
-the final layouts of release 2.0 and 2.1 its three SPEF files equal the
-flow's apart from their date line.
+the final layouts of releases 2.0, 2.1 and 2.2 its three SPEF files equal
+the flow's apart from their date line.
 
 Sign-off times the standard cells with the flow platform's Liberty files
 (``$FLOW_HOME/platforms/ihp-sg13g2/lib``), revision 0.1.3, and every stage
 of the flow and each timing model read the same files, together with the
 kit's SRAM Liberty files.
 ``make timing-agreement`` compares the flow's slack of the final layout
-with sign-off's, and in the release run of release 2.1 the flow read each
-of the 200 worst endpoints of every check within 1.1 ps of sign-off.
+with sign-off's, and in the release run of release 2.2 the flow read each
+of the 200 worst endpoints of every check within 1.5 ps of sign-off.
 
 The kit's own standard-cell files are revision 0.1.4, whose pin
 capacitances and tables differ.
 A chip timed with revision 0.1.4 around this block reads it slower.
 ``make liberty-revision`` times the final layout with each revision on the
-same parasitics, and in the release run of release 2.1 it read:
+same parasitics, and in the release run of release 2.2 it read:
 
 .. list-table::
    :header-rows: 1
@@ -120,18 +121,19 @@ same parasitics, and in the release run of release 2.1 it read:
      - Revision 0.1.3, as signed off
      - Revision 0.1.4
    * - setup, slow corner, ``func`` and ``bist``
-     - +0.118 ns
-     - +0.018 ns
+     - +0.047 ns
+     - -0.106 ns
    * - setup, slow corner, ``shift``
-     - +0.481 ns
-     - +0.343 ns
+     - +0.345 ns
+     - +0.211 ns
    * - hold, fast corner, every mode
-     - +0.050 ns
-     - +0.019 ns
+     - +0.042 ns
+     - +0.006 ns
 
 The figures are the flow's own timing, which for revision 0.1.3 equals
-sign-off's within the agreement above, and revision 0.1.4 is not a
-sign-off limit of the block.
+sign-off's within the agreement above.
+Revision 0.1.4 is not a sign-off limit of the block, but with it the
+block's own timing misses setup in ``func`` and ``bist``.
 Release 2.0's timing models were written with revision 0.1.4 and were
 pessimistic against its sign-off.
 
@@ -245,7 +247,7 @@ Figures of the views
 --------------------
 
 The figures below were read from ``build/views`` as the release run of
-release 2.1 built them.
+release 2.2 built them.
 That run is ``make signoff``, which built every stage from synthesis on.
 
 .. list-table::
@@ -267,30 +269,30 @@ That run is ``make signoff``, which built every stage from synthesis on.
      - Metal3 on the west and east edges, Metal2 on the south edge
      - ``donousa_me.lef``
    * - ``clk`` tree latency, min and max, rising edge
-     - 1.026 and 2.722 ns slow, 0.663 and 1.668 ns typical, 0.446 and
-       1.056 ns fast
+     - 1.094 and 2.711 ns slow, 0.696 and 1.665 ns typical, 0.464 and
+       1.059 ns fast
      - ``donousa_me_*.lib``
    * - ``reg_clk`` tree latency, min and max, rising edge
-     - 0.684 and 0.803 ns slow, 0.417 and 0.496 ns typical, 0.266 and
-       0.319 ns fast
+     - 0.701 and 0.843 ns slow, 0.428 and 0.521 ns typical, 0.272 and
+       0.334 ns fast
      - ``donousa_me_*.lib``
    * - setup and hold of the 276 source inputs at the slow corner, rising
        and falling data
-     - setup -1.915 to -0.835 ns, hold 1.013 to 2.022 ns
+     - setup -1.942 to -1.008 ns, hold 1.084 to 2.047 ns
      - ``donousa_me_slow.lib``
    * - period of ``clk``
      - 6.734 ns in ``func`` and ``bist``, 40 ns in ``shift``
      - ``donousa_me_*.sdc``
 
-The whole sign-off of release 2.1 in that run, with
+The whole sign-off of release 2.2 in that run, with
 ``signoff/donousa_me.toml``, ended with ``SIGNOFF PASS donousa_me: 29
 passed``.
-It met setup and recovery with a worst slack of 0.118 ns at the slow corner
-and hold with a worst slack of 0.049 ns at the fast corner.
+It met setup and recovery with a worst slack of 0.047 ns at the slow corner
+and hold with a worst slack of 0.041 ns at the fast corner.
 No pin was over the slew, capacitance or fanout limits in any mode or
-corner, and the worst slew was 0.5877 ns against a limit of 0.5952 ns at
-the slow corner, at ``A_DIN[9]`` of ``g_keyer[3].u_delay_line.u_ram_low``,
-the SRAM of keyer 4's pair that holds words 0 to 255.
+corner, and the worst slew was 0.5937 ns against a limit of 0.5952 ns at
+the slow corner, at ``A_DIN[28]`` of ``g_keyer[0].u_delay_line.u_ram_high``,
+the SRAM of keyer 1's pair that holds words 256 to 511.
 In the same run ``make check-views`` passed its 27 checks on them.
 The views fault script plants eight faults, which must fail the check in
 10 expected ways, and all of them did while the clean views passed.

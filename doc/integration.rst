@@ -8,28 +8,30 @@ The views and their files are described in the hand-off views document.
 This document gives what the chip's floorplan, supply, clocks, timing and
 test must provide for the block.
 
-The block handed over is release 2.1.
+The block handed over is release 2.2.
 It runs ``clk`` at 148.5 MHz, with a period of 6.734 ns in functional
 operation and in the memory BIST, and carries revision 1 in its RTL.
-Its function is that of release 2.0, and its ports, registers, latency,
-outline, supply grid and SRAMs are those of releases 2.0 and 1.4.
-Release 2.1 has a new layout, made by a flow whose own timing agrees with
-sign-off's.
-Its abstract is byte for byte release 2.0's, so the chip's floorplan
+Its ports, registers, latency, outline, supply grid and SRAMs are those of
+releases 2.1, 2.0 and 1.4.
+Its function is that of release 2.0, apart from a register transfer in
+flight when ``rst_n`` asserts, as Register port describes.
+Release 2.2 has a new layout, in which the nets of the ``clk`` and
+``reg_clk`` ports run at double width like the rest of the clock trunk, and
+the flow's electrical repair holds every net to a slew of 1.0 ns.
+Its abstract is byte for byte release 2.1's, so the chip's floorplan
 stands, but the chip must take the timing models and constraints afresh
 and make its scan patterns on the new netlist.
 The timing models are written with the standard-cell Liberty files that
-sign-off reads, revision 0.1.3, where release 2.0's came from revision
-0.1.4.
+sign-off reads, revision 0.1.3, as release 2.1's were.
 What software sees of revision 1 is given under Register port.
 
-Figures come from the release run of release 2.1, a clean ``make signoff``
-of commit a0ba732, which built the block from synthesis on, ran the whole
-sign-off at the peak workload and ran the project's own checks on the
-final layout.
+Figures come from the release run of release 2.2, a clean ``make signoff``
+of commit 4896ef5 at eight threads with an empty build folder, which built
+the block from synthesis on, ran the whole sign-off at the peak workload
+and ran the project's own checks on the final layout.
 They are those of ``build/reports``, of the views in ``build/views`` and of
 those checks.
-The whole sign-off of release 2.1 ended with ``SIGNOFF PASS``, 29 checks
+The whole sign-off of release 2.2 ended with ``SIGNOFF PASS``, 29 checks
 passed.
 ``make signoff`` ran 22 steps, the sign-off and 21 of the project's own,
 and every step passed except ``clock-estimate``.
@@ -40,13 +42,13 @@ pending list, as Clocks and resets describes.
 Placement
 ---------
 
-The abstract of release 2.1 is the macro ``donousa_me`` of class ``BLOCK``,
+The abstract of release 2.2 is the macro ``donousa_me`` of class ``BLOCK``,
 2,308.8 um wide and 1,406.16 um high, with its origin at the lower left
 corner.
 It states no symmetry and is placed in R0, which puts the pins on the sides
 below and the supply taps where the supply section gives them.
-Every pin lies where it lay in release 2.0, and each group of pins spans
-the same edge, layer and range as in release 1.4.
+Every pin lies where it lay in releases 2.1 and 2.0, and each group of
+pins spans the same edge, layer and range as in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +105,7 @@ These ten squares are the only sources of the sign-off drop solve.
 The two squares of a site lie 4 um apart at the same height, so a strap
 that crosses the other rail's square must carry no TopVia2 there.
 
-The block draws 90.17 mW at the peak workload at 148.5 MHz, against the
+The block draws 90.64 mW at the peak workload at 148.5 MHz, against the
 goal of 106.0 mW.
 
 .. list-table::
@@ -113,26 +115,26 @@ goal of 106.0 mW.
      - Power (mW)
      - At 1.25 times (mW)
    * - clock network
-     - 10.78
-     - 13.48
+     - 10.95
+     - 13.69
    * - SRAMs
      - 24.32
-     - 30.41
+     - 30.40
    * - sequential logic
-     - 39.70
-     - 49.62
+     - 39.59
+     - 49.49
    * - combinational logic
-     - 15.36
-     - 19.20
+     - 15.78
+     - 19.73
    * - total
-     - 90.17
-     - 112.71
+     - 90.64
+     - 113.31
 
 The current of each tap is the sum of the currents in the solve's
 segments that leave its square.
-In the release run of release 2.1 each rail's five taps add up to the
-workload's power over the 1.2 V supply (75.14 mA), against an even share of
-15.03 mA a tap.
+In the release run of release 2.2 each rail's five taps add up to the
+workload's power over the 1.2 V supply (75.537 mA), against an even share
+of 15.107 mA a tap.
 
 .. list-table::
    :header-rows: 1
@@ -147,43 +149,43 @@ workload's power over the 1.2 V supply (75.14 mA), against an even share of
      - 230.88
      - 224.88 to 240.88
      - 204.88 to 220.88
-     - 14.48
-     - 14.09
+     - 14.458
+     - 14.108
    * - 2
      - 692.64
      - 686.64 to 702.64
      - 666.64 to 682.64
-     - 14.20
-     - 13.91
+     - 14.263
+     - 13.950
    * - 3
      - 1,154.40
      - 1,148.40 to 1,164.40
      - 1,128.40 to 1,144.40
-     - 16.39
-     - 16.50
+     - 16.534
+     - 16.655
    * - 4
      - 1,616.16
      - 1,610.16 to 1,626.16
      - 1,590.16 to 1,606.16
-     - 15.54
-     - 15.50
+     - 15.653
+     - 15.637
    * - 5
      - 2,077.92
      - 2,071.92 to 2,087.92
      - 2,051.92 to 2,067.92
-     - 14.54
-     - 15.14
+     - 14.628
+     - 15.187
 
 Every square spans y = 695.08 to 711.08 um.
 The currents grow with the power, so the largest tap, ``VSS`` at tap 3,
-carries 20.62 mA at 1.25 times the workload's power.
+carries 20.819 mA at 1.25 times the workload's power.
 At the block's own bar of 60% of the technology LEF's 10 mA a cut, that tap
 needs at least four TopVia2 cuts.
 
 The specification allows 2% of static drop on each rail at 1.25 times the
 workload's power, which is 1.6% at that power.
 With ideal sources at the squares, the block's own drop in the release run
-of release 2.1 takes part of it:
+of release 2.2 takes part of it:
 
 .. list-table::
    :header-rows: 1
@@ -194,28 +196,28 @@ of release 2.1 takes part of it:
      - Left of the 2% for the chip
      - Worst pin
    * - ``VDD``
-     - 6.32 mV, 0.527%
-     - 7.90 mV, 0.659%
-     - 1.341%, 16.10 mV
-     - the source register ``u_source_input.bus_y[28]$_DFF_PN0_``
-       (``sg13g2_sdfrbpq_1``) near the west edge, Metal1 at
-       (13.01, 642.11) um
+     - 7.180 mV, 0.598%
+     - 8.975 mV, 0.748%
+     - 1.252%, 15.03 mV
+     - the input buffer ``input12262`` (``sg13g2_buf_1``) of
+       ``src_data[158]`` near the west edge, Metal1 at (16.77, 627.31) um
    * - ``VSS``
-     - 4.21 mV, 0.351%
-     - 5.26 mV, 0.438%
-     - 1.562%, 18.74 mV
-     - the input buffer ``input12392`` (``sg13g2_buf_1``) of
-       ``src_data[125]`` on the west edge, Metal1 at (7.17, 714.63) um
+     - 4.304 mV, 0.359%
+     - 5.380 mV, 0.448%
+     - 1.552%, 18.62 mV
+     - the hold delay cell ``hold13989`` (``sg13g2_dlygate4sd3_1``) on
+       ``src_data[133]`` near the west edge, Metal1 at (13.16, 721.77) um
 
 The chip's own drop from its supply to the squares adds to the block's drop
 at every cell, so the chip's grid must hold its drop at the ten squares
 within the remainder.
-The electromigration check of the release run of release 2.1 judged every
+The electromigration check of the release run of release 2.2 judged every
 supply wire and via of the block at 1.25 times the workload's current, with
-44.3% of the DC limit as its highest share against the bar of 60%, on a
-``VDD`` Metal1 rail at (232.11, 703.08) um, under tap 1's ``VDD`` square.
-Every via stayed at or under 13.8%, and every layer above Metal1 at or
-under 11.5%.
+46.6% of the DC limit as its highest share against the bar of 60%.
+That share is on the Metal1 of a ``VSS`` via stack at (212.34, 721.98) um,
+under the ``VSS`` strap of tap 1 and 10.9 um north of the tap's square.
+Every via stayed at or under 14.4%, and every layer above Metal1 at or
+under 11.6%.
 The chip's TopVia2 and TopMetal2 are not part of that check.
 
 Clocks and resets
@@ -225,13 +227,14 @@ Clocks and resets
 Every crossing between them passes a two-flop synchronizer or is qualified
 by one, so the chip need not relate their phases.
 
-In the final netlist of the release run of release 2.1 the ``clk`` tree
+In the final netlist of the release run of release 2.2 the ``clk`` tree
 serves 5,219 registers and the 48 clock pins of the SRAMs.
 It is built by the project's own clock tree stage, as the physical plan
 describes, and runs from the port through a root buffer and a trunk routed
 at double width to leaf buffers of at most eight registers.
-The port's own net, 345.8 um from the pin to the root buffer, is at single
-width, and so is ``reg_clk``'s.
+The port's own net, 346.7 um from the pin to the root buffer, is routed at
+double width as well, and so is ``reg_clk``'s, 353.5 um long, apart from a
+pin taper of 1.68 um at its root buffer.
 Besides the clock gate of each keyer's delay line and keyer, the one of the
 divide-out and the one of the BIST engine, gates serve the register groups
 that hold in most cycles, as the clock gate section of the specification
@@ -239,52 +242,57 @@ lists, and copies of the gates drive the gated leaves.
 The tree stage balances it to a planned arrival of each region at the slow
 corner, with the channels between the SRAMs 0.20 ns after the centre band,
 as the clock arrival plan of the physical plan specifies.
-In that run the plan put the centre band at 2.876 ns and the channels at
-3.076 ns.
+In that run the plan put the centre band at 2.850 ns and the channels at
+3.050 ns.
 The plan and the flow's arrival reports use the late arrival, with the 5%
 derate.
 The tree stage holds every region within 0.10 ns of its plan, and it
 judges that on its own wire estimate.
 On the final extraction at the slow corner the centre band's registers
-arrive at 2.683 to 2.922 ns, with a mean of 2.797 ns, and the channels'
-registers at 2.919 to 3.106 ns.
-Every register therefore arrives between 0.193 ns before and 0.046 ns
+arrive at 2.637 to 2.852 ns, with a mean of 2.746 ns, and the channels'
+registers at 2.848 to 3.056 ns.
+Every register therefore arrives between 0.213 ns before and 0.006 ns
 after its planned arrival, so the earliest fall outside the stage's
 tolerance.
-At the fast corner each channel's mean trails the centre band's by 0.046 to
-0.083 ns.
+At the fast corner each channel's mean trails the centre band's by 0.051 to
+0.094 ns.
 Sign-off timed the extracted tree, so the slacks under Port timing include
 these arrivals.
 
-The stage's estimate is late because its trunk wire model, fitted to
-release 2.0's tree, reads release 2.1's trunk slower than the extraction
-does.
+The stage's estimate is later than the extraction in every region of
+``clk``.
+Its trunk and port net models are fitted to release 2.0's final
+extraction, in which the port nets were at single width, and how much of
+the difference each model accounts for has not been measured.
 ``make clock-estimate`` compares each region's mean arrival on the
 estimate with the final extraction's and allows 0.050 ns.
-In the release run of release 2.1 it found 4 of 8 regions within that
-bound, with the extraction up to 0.085 ns earlier than the estimate at the
-slow corner and up to 0.054 ns earlier at the fast corner, so the step
-failed and stands on the pending list.
+In the release run of release 2.2 it found 1 of 8 regions within that
+bound, the ``reg_clk`` tree, with the extraction up to 0.127 ns earlier
+than the estimate at the slow corner and up to 0.056 ns earlier at the fast
+corner, so the step failed and stands on the pending list.
 
-The project's trunk check judged 626 nets of the tree in the release run
-of release 2.1 and passed them all, with 2,144 single-width pin tapers.
+The project's trunk check judged 737 nets of the ``clk`` tree and 5 of the
+``reg_clk`` tree in the release run of release 2.2, the port nets among
+them, and passed them all, with 2,489 and 19 single-width pin tapers.
 
 The SRAMs' clock pins are fed from a higher net of the tree, so they lead
 the registers of their channel.
 Every functional input of an SRAM is driven by a register of its own delay
 line, as the delay line section of the specification describes, so no path
 from the settings ends at an SRAM pin.
-At the clock tree stage of the release run of release 2.1, on the stage's
+At the clock tree stage of the release run of release 2.2, on the stage's
 wire estimate, each pair's clock pins led the mean arrival of its channel's
-registers by 1.337 to 1.733 ns at the slow corner and 0.430 to 0.590 ns at
+registers by 1.339 to 1.622 ns at the slow corner and 0.441 to 0.534 ns at
 the fast corner.
-The lead was not measured again on the final extraction.
+``scripts/reports/clock_tree_levels.tcl``, run by hand on the final layout
+and extraction of that run, gives a lead of 1.292 to 1.664 ns at the slow
+corner and 0.412 to 0.549 ns at the fast corner.
 
 The ``reg_clk`` tree serves the 62 registers of the register port.
 The timing model gives each clock port its tree's latency as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 The table gives them for a rising clock edge, from the views of the
-release run of release 2.1:
+release run of release 2.2:
 
 .. list-table::
    :header-rows: 1
@@ -295,15 +303,15 @@ release run of release 2.1:
      - Fast, min and max (ns)
      - Port capacitance, slow (pF)
    * - ``clk``
-     - 1.026, 2.722
-     - 0.663, 1.668
-     - 0.446, 1.056
-     - 0.061
+     - 1.094, 2.711
+     - 0.696, 1.665
+     - 0.464, 1.059
+     - 0.050
    * - ``reg_clk``
-     - 0.684, 0.803
-     - 0.417, 0.496
-     - 0.266, 0.319
-     - 0.070
+     - 0.701, 0.843
+     - 0.428, 0.521
+     - 0.272, 0.334
+     - 0.052
 
 The chip's clock tree must take each port as a sink with this latency and
 balance it against the chip's registers that drive or capture the block's
@@ -343,6 +351,8 @@ In ``test_mode`` both take effect straight from the pins.
 A read in flight when ``rst_n`` falls returns the value from before the
 reset where the core performed it first, or the default value where the
 core serves it after the reset.
+A write in flight lands where the core serves it after the reset, and is
+lost with the reset where the core performed it first.
 A core reset after the acknowledge, with ``reg_req`` still high, keeps
 ``reg_ack`` high until ``reg_req`` falls and does not repeat the write.
 A core reset during a BIST run aborts it, and done and fail read 0.
@@ -351,13 +361,13 @@ Port timing
 -----------
 
 The budgets are those of the interface document.
-In the handed constraints of the release run of release 2.1 each port's
+In the handed constraints of the release run of release 2.2 each port's
 delay is set against a register clock pin near the mean clock arrival of
 the layout (``-reference_pin``),
-``u_compositor.g_keyer[0].u_keyer.key_luma[4]$_DFF_PN0_/CLK`` for ``clk``
-and ``u_register_port.write_data_pin[7]$_DFF_PN0_/CLK`` for ``reg_clk``.
+``u_source_input.bus_y[0]$_DFF_PN0_/CLK`` for ``clk`` and
+``u_register_port.write_data_pin[9]$_DFF_PN0_/CLK`` for ``reg_clk``.
 The pin is picked from each layout's clock arrivals, and both pins differ
-from release 2.0's, while the delays stay as the table gives them.
+from release 2.1's, while the delays stay as the table gives them.
 Minimum delays are 0 ns, so hold is met against a pin that changes at the
 clock edge.
 
@@ -406,12 +416,12 @@ every output is loaded with 20 fF.
 Timing is signed off with 0.2 ns of setup and 50 ps of hold uncertainty and
 5% derates, at the slow corner for setup and at the slow and fast corners
 for hold.
-In the release run of release 2.1 the whole sign-off met setup and recovery
-with a worst slack of 0.118 ns at the slow corner in ``func`` and ``bist``,
-and hold with a worst slack of 0.049 ns at the fast corner in every mode.
-At the slow corner the port registers of ``clk`` arrived within 0.223 ns of
-the mean arrival of all its registers, 2.690 ns, against sign-off's bound of
-0.5 ns, and those of ``reg_clk`` within 0.095 ns of its mean of 1.041 ns.
+In the release run of release 2.2 the whole sign-off met setup and recovery
+with a worst slack of 0.047 ns at the slow corner in ``func`` and ``bist``,
+and hold with a worst slack of 0.041 ns at the fast corner in every mode.
+At the slow corner the port registers of ``clk`` arrived within 0.207 ns of
+the mean arrival of all its registers, 2.641 ns, against sign-off's bound of
+0.5 ns, and those of ``reg_clk`` within 0.102 ns of its mean of 1.006 ns.
 The views check holds the handed constraints to the periods of each mode,
 as the hand-off views document describes.
 
@@ -431,7 +441,7 @@ count N.
      - Revision
      - ``IDENTITY``
      - With four keyers
-   * - 2.1 and 2.0
+   * - 2.2, 2.1 and 2.0
      - 1
      - 0x4D10 + N
      - 0x4D14
@@ -444,8 +454,14 @@ count N.
      - 0x4D00 + N
      - 0x4D04
 
-Releases 2.1, 2.0 and 1.4 read the same ``IDENTITY`` and behave alike at
-the register port.
+Releases 2.2, 2.1, 2.0 and 1.4 read the same ``IDENTITY``, so software
+cannot tell them apart by it.
+They behave alike at the register port except where a core reset meets a
+transfer in flight, as Clocks and resets gives for release 2.2.
+In release 2.1 a read in flight when ``rst_n`` falls can return 0x0000,
+and a write that the core performed just before the reset can be
+performed again after it, so that it lands.
+Releases 2.0 and 1.4 were not simulated for these cases.
 
 In revision 1 a pending commit can be withdrawn.
 A write of ``CONTROL`` with commit 0 cancels it, so no swap follows at the
@@ -496,12 +512,12 @@ synchronizer's first stage.
 ``test_mode`` opens every clock gate and takes the resets from the pins.
 A load takes 746 shift cycles, 29.8 us.
 ``make scan-shift`` shifted a pattern through every chain of the final
-netlist in the release run of release 2.1 and measured these lengths, and
+netlist in the release run of release 2.2 and measured these lengths, and
 that run's sign-off timed the ``shift`` mode with a setup slack of
-0.481 ns at the slow corner and a hold slack of 0.049 ns at the fast
+0.345 ns at the slow corner and a hold slack of 0.041 ns at the fast
 corner.
-Release 2.1 is synthesized, placed and stitched afresh, so scan patterns
-must be made on its own netlist, and patterns made for release 2.0 do not
+Release 2.2 is synthesized, placed and stitched afresh, so scan patterns
+must be made on its own netlist, and patterns made for release 2.1 do not
 apply.
 
 The memory BIST runs March C- on all twelve SRAMs at 148.5 MHz, with
@@ -521,7 +537,7 @@ A fall of the enable before done stops the run, and done stays low.
 During a run the output is black and invalid, and register accesses are
 served.
 ``make bist-netlist`` ran the BIST on the final netlist of the release run
-of release 2.1 with every keyer off, as after reset.
+of release 2.2 with every keyer off, as after reset.
 It finished at edge a + 1551 with fail low on the kit's SRAM model and on
 the project's own model, and raised fail with a stuck bit in a keyer's pair
 and in the program pair.
@@ -534,7 +550,7 @@ a whole and density is checked after that fill.
 ``make density`` measures the block's own density per layer on the final
 GDS, over the die and in the kit's windows of 800 um stepped by 400 um, and
 writes it to ``build/reports/density.txt``.
-The table gives the final GDS of the release run of release 2.1.
+The table gives the final GDS of the release run of release 2.2.
 No layer reaches its maximum in any window, and most lie under the kit's
 minimum, which the chip's fill must bring them to.
 
@@ -547,38 +563,38 @@ minimum, which the chip's fill must bring them to.
      - Maximum
      - Minimum, for the chip's fill
    * - Activ
-     - 33.92%
-     - 34.82%
+     - 33.96%
+     - 34.83%
      - 55% (AFil.g1)
      - 35% (AFil.g)
    * - GatPoly
-     - 22.71%
-     - 26.91%
+     - 22.68%
+     - 26.83%
      - none
      - 15% (GFil.g)
    * - Metal1
-     - 26.55%
-     - 27.53%
+     - 26.61%
+     - 27.62%
      - 60% (M1.k)
      - 35% (M1.j)
    * - Metal2
-     - 18.52%
-     - 18.20%
+     - 18.55%
+     - 18.35%
      - 60% (M2.k)
      - 35% (M2.j)
    * - Metal3
-     - 22.07%
-     - 22.00%
+     - 22.12%
+     - 22.19%
      - 60% (M3.k)
      - 35% (M3.j)
    * - Metal4
-     - 18.27%
-     - 17.74%
+     - 18.34%
+     - 17.85%
      - 60% (M4.k)
      - 35% (M4.j)
    * - Metal5
-     - 20.04%
-     - 20.47%
+     - 20.06%
+     - 20.40%
      - 60% (M5.k)
      - 35% (M5.j)
    * - TopMetal1
@@ -607,7 +623,7 @@ These figures are estimates:
 These were not checked:
 
 * The chip's TopVia2 and TopMetal2, and any dynamic drop.
-* 41,541 segments of the solve in the release run of release 2.1 that lie
+* 42,429 segments of the solve in the release run of release 2.2 that lie
   inside the cells' own supply pins, which the physical plan explains.
 * Scan capture and fault coverage, since the project's check only shifts.
 * The timing model's scan shift and BIST modes, which it does not describe.

@@ -348,6 +348,10 @@ Where requests meet
      - The read returns the value from before the reset where the core
        performed it first, or the default value where the core serves it
        after the reset.
+   * - A write in flight when a core reset asserts
+     - The write lands where the core serves it after the reset.
+       Where the core performed it before the reset, the reset returns the
+       register to its default value.
    * - A read or write during a register port reset
      - The transfer is abandoned.
        A write that the core has started lands whole.

@@ -335,6 +335,14 @@ west.
 The route stage therefore repairs slew, capacitance and setup again on the
 global routes, with a setup margin of 0.25 ns.
 
+Every electrical repair holds each net to a slew of 1.0 ns, about 15% of
+the period, and keeps a fifth of that in hand.
+The library's own limit of 2.51 ns lets a ``sg13g2_nand4_1`` drive a long
+wire at a slew above 1 ns, and the timing repair has no larger size of it
+and did not buffer the net.
+The library's limits come back after each repair, so that every report and
+count judges them as sign-off does.
+
 The ECO round repairs the routed layout with the route stage's extraction
 and routes again only the nets that it changed.
 It keeps each clock trunk wire as routed and holds it fixed, since the

@@ -1,17 +1,21 @@
-Release 2.2 mends
-=================
+Release 2.2
+===========
 
 Release 2.1 has two faults that need a new layout.
 A register read in flight when ``rst_n`` asserts can return 0x0000, and the
 nets of the ``clk`` and ``reg_clk`` ports run at single width from the pin
 to the root buffer, against the requirements' double-width clock trunk.
-This record gives the causes, the mends in the RTL, the flow and the trunk
-check, and the runs made so far.
-No layout with both mends has been built to sign-off yet, so release 2.1
-stays the signed-off block.
+Release 2.2 mends both, and its flow also holds every net to a slew of
+1.0 ns in the electrical repair, which closed a setup miss that the new
+netlist met on the settings' reference select.
+Release 2.2 is built by ``make signoff`` from commit 4896ef5 and is signed
+off.
+This record gives the causes, the mends, the flow runs on the way and the
+release run.
 
 Every flow run below ran ``make -C flow`` or ``make signoff`` at eight
-threads in a clean clone.
+threads in a clean clone, the trial of 4896ef5 from an earlier synthesis
+netlist as the release run gives.
 
 Read in flight at a core reset
 ------------------------------
@@ -110,6 +114,16 @@ last 1.68 um at the root buffer's input pin is at 0.2 um.
 The detailed routes had no DRC marker and no antenna violation, setup
 +0.090 ns and hold +0.018 ns at the fast corner, against release 2.1's
 +0.137 ns and +0.029 ns at the same stage.
+The release run's final layout passes the check too:
+
+.. code-block:: text
+
+   CLOCK TRUNK PASS clk 737 nets, 69296.5 um in 8266 segments, 2489 pin tapers of 3041.2 um in all;
+   reg_clk 5 nets, 915.9 um in 89 segments, 19 pin tapers of 29.5 um in all;
+   narrowest 0.200 um on Metal2 (1.00 times default) in clk_root (build/final/final.odb)
+
+The check passes a piece at the default width only inside a pin's taper
+region.
 
 Flow stops on the new netlists
 ------------------------------
@@ -145,38 +159,185 @@ more than before:
    lateness after timing repair, centre: -0.081 -0.017 0.082 ns
    lateness after timing repair, channels: -0.067 -0.003 0.057 ns
 
-The same run read setup -0.742 ns and TNS -20.470 ns on the global routes
-after repair, against +0.083 ns in the run of 50ce91c.
-The worst path runs from ``u_settings.reference[1]`` into keyer 0's
-``read_enable_low``, the path class that bound releases 2.0 and 2.1, and
-its launch and capture clocks stand within 0.02 ns of the plan.
-Of its 9.878 ns of arrival, 1.164 ns is one ``sg13g2_nand4_1``,
-``_38659_``, driving 0.074 pF at a slew of 1.362 ns, which the repair at
-global route did not resize.
-The cause of that placement has not been traced.
-Its detailed routes read setup -0.868 ns, TNS -22.819 ns and hold
-+0.016 ns at the fast corner, with no DRC marker, and the trunk check
-passes on them:
+Setup at the settings' reference select
+---------------------------------------
+
+The run of 7c307be missed setup by 0.868 ns after detailed routing, and
+every failing path started at ``u_settings.reference[1]``.
+The reference picks the source bus whose frame start swaps the banks, and
+the swap decides in the same cycle which delay each delay line applies, so
+the path runs from the settings registers through the select into every
+delay line's read pointer and read enables.
+The select's gates stand at x = 380 to 510 um, towards the source
+inputs' ``bus_code`` registers at about x = 290 um, and the settings
+registers and the swap logic near x = 800 um, so the path crosses that gap
+twice before it turns to the delay lines.
+That geometry was the same in the run of 50ce91c, which met setup.
+
+The miss started at placement.
+On 7c307be's netlist the select's last ``sg13g2_nand4_1``, ``_38659_``,
+stood at (510.2, 733.3) um and its only load at (797.8, 661.5) um, and it
+drove that wire itself:
 
 .. code-block:: text
 
-   CLOCK TRUNK PASS clk 737 nets, 69270.4 um in 8395 segments, 2504 pin tapers of 3104.3 um in all;
-   reg_clk 5 nets, 902.4 um in 89 segments, 20 pin tapers of 26.6 um in all
+   Fanout   Cap    Slew   Delay    Time   Description
+        1  0.063  1.161   1.047   2.384 v _38659_/Y (sg13g2_nand4_1)
+        2  0.015  0.093   0.425   2.810 v place9482/X (sg13g2_buf_2)
 
-The run was left there, before the ECO round.
+A slew of 1.161 ns lies well inside the library's limit of 2.51 ns, so the
+electrical repair left the net alone, and the timing repair has no larger
+``nand4`` and did not buffer the net.
+The same gate and wire then read 1.164 ns after global routing, the largest
+single delay of the worst path.
+In the run of 50ce91c a ``sg13g2_buf_8`` from the electrical repair drove
+the same gap.
 
-What is open
-------------
+The timing repair at placement also strung 56 new buffers into chains, 16
+of them on the path into keyer 0's ``read_pointer[2]``.
+Taking the chains out of 7c307be's placement and repairing again by sizing,
+as the tree stage does, moved the worst slack from -0.317 to -0.300 ns only,
+so the chains were a symptom and not the cause.
 
-* No layout with both mends has reached sign-off, and no release run was
-  made.
-* The run of 7c307be misses setup by 0.868 ns on its detailed routes, and
-  no run with both mends reached the ECO round or a final layout.
-* The tree stage still estimates the port nets with release 2.0's model of
-  a single-width port net.
+The electrical repair now holds every net to a slew of 1.0 ns, about 15%
+of the period, keeps its fifth of that in hand, and sets the library's
+limits back after each pass, so that every report still judges the
+library's limits.
+On 7c307be's placement 311 pins stood over 1.0 ns.
+On the same netlist the repair now puts a ``sg13g2_buf_4`` beside
+``_38659_``, which then drives 0.011 pF in 0.330 ns:
+
+.. code-block:: text
+
+   Fanout   Cap    Slew   Delay    Time   Description
+        1  0.011  0.313   0.330   1.674 v _38659_/Y (sg13g2_nand4_1)
+        1  0.055  0.099   0.290   1.964 v wire12550/X (sg13g2_buf_4)
+        2  0.015  0.056   0.181   2.144 v place9482/X (sg13g2_buf_2)
+
+The placement is otherwise the same size, 41,033 cells against 40,983.
+
+Release run
+-----------
+
+The release run was one ``make signoff`` of 4896ef5 in a clean clone with
+an empty build folder, at eight threads.
+A trial of the same commit ran ahead of it in another clone, from the
+synthesis netlist of the run of 7c307be, whose RTL and synthesis script it
+shares.
+Its netlist, placement, tree, route, ECO and final databases, DEF and views
+equal the release run's byte for byte, and its GDS and SPEF files differ
+only in their dates.
+The placement, tree and global route figures in this record before the
+release run's are the trial's, and so the release run's too.
+
+.. code-block:: text
+
+   SIGNOFF PASS donousa_me: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   clock-estimate failed: 1 of 8 regions within 0.050 ns at both corners
+   1 of 22 steps failed
+
+Setup is met by 0.047 ns in ``func`` and ``bist``, on the path from
+``u_settings.reference[1]`` into keyer 1's ``read_pointer[8]``, and hold
+by 0.041 ns at the fast corner in every mode.
+``gatesim`` passed all 24 runs, the twelve bench runs on the synthesized
+and the final netlist, ``+test=core_reset`` among them.
+The ECO round found no setup or hold endpoint to repair and six electrical
+violations, and left none.
+
+Worst setup slack at the slow corner by stage, with hold at the fast
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 2.1, rebuilt from 399d588
+     - 7c307be
+     - 4896ef5, release run
+   * - placement, before timing repair
+     - not kept
+     - -2.324 ns
+     - -1.591 ns
+   * - placement
+     - +0.047 ns
+     - -0.317 ns
+     - +0.066 ns
+   * - clock tree
+     - +0.060 ns
+     - -0.269 ns
+     - +0.040 ns
+   * - global routes, before and after repair
+     - -3.117 and +0.150 ns
+     - -2.758 and -0.742 ns
+     - -2.774 and +0.028 ns
+   * - detailed routes
+     - +0.137 ns
+     - -0.868 ns, hold +0.016 ns
+     - +0.019 ns, hold +0.033 ns
+   * - after the ECO round
+     - +0.118 ns
+     - not reached
+     - +0.047 ns
+   * - sign-off
+     - +0.118 ns, hold +0.049 ns
+     - not reached
+     - +0.047 ns, hold +0.041 ns
+
+Other figures of the release run, against release 2.1's release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - cells in the final layout, logic cells after synthesis
+     - 43,791 and 33,507
+     - 43,938 and 33,278
+   * - ``shift`` setup slack
+     - +0.481 ns
+     - +0.345 ns
+   * - clock skew, port skew, mean ``clk`` arrival
+     - 0.403, 0.223 and 2.690 ns
+     - 0.399, 0.207 and 2.641 ns
+   * - power over the workload
+     - 90.17 mW
+     - 90.64 mW
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 0.527% and 0.351%
+     - 0.598% and 0.359%
+   * - supply electromigration
+     - 44.3% on Metal1
+     - 46.6% on Metal1
+   * - branch coverage
+     - 95.77%
+     - 95.72%
+   * - slack with the kit's Liberty revision 0.1.4
+     - setup +0.018 ns, hold +0.019 ns
+     - setup -0.106 ns, hold +0.006 ns
+
+What failed or was not checked
+------------------------------
+
+* ``make clock-estimate`` fails with 1 of 8 regions within 0.050 ns.
+  The final extraction reads the ``clk`` regions 0.051 to 0.127 ns earlier
+  than the tree stage's estimate at the slow corner and 0.031 to 0.056 ns
+  earlier at the fast corner, against 0.085 and 0.054 ns at most in
+  release 2.1.
+  The tree stage still estimates the port nets with release 2.0's
+  single-width model, while they are now drawn at double width.
+  How much of the gap that accounts for was not measured.
+  The step stands on the pending list.
+* With the kit's Liberty revision 0.1.4 the final layout misses setup by
+  0.106 ns. Sign-off times with revision 0.1.3, so this is a figure
+  without a limit.
 * A core reset that asserts at the ``clk`` edge of an access itself can
   leave that edge's acknowledge and read data unresolved, as at any
   register beside an asynchronous reset assertion. The RTL probe does not
   model it.
-* The probes ran in zero-delay RTL simulation only, with no port reset and
-  no source traffic.
+* The read probes ran in zero-delay RTL simulation only, with no port
+  reset and no source traffic. The gate-level runs of the bench cover the
+  read at a core reset on the final netlist without cell delays.
+* The reference select still crosses the centre band twice, and its path
+  is the worst of the release at +0.047 ns. Placing the select beside the
+  settings registers was not tried.

@@ -412,7 +412,7 @@ The record of each run that decided something is named in the last column.
      - 0
      -
      - 696,800
-     - Release 2.2 mends
+     - Release 2.2
    * - Port nets on the trunk rule, 9b03b2b
      - placement, stopped on chain 7's plan
      -
@@ -421,7 +421,7 @@ The record of each run that decided something is named in the last column.
      -
      -
      -
-     - Release 2.2 mends
+     - Release 2.2
    * - Port nets on the trunk rule, 50ce91c
      - detailed route, clock-trunk passes, stopped there
      - +0.090
@@ -430,7 +430,7 @@ The record of each run that decided something is named in the last column.
      - 0
      - 0
      - 698,920
-     - Release 2.2 mends
+     - Release 2.2
    * - Handshake without core reset, 4cf95a0
      - clock tree, stopped 0.101 ns early in the centre band
      -
@@ -439,7 +439,7 @@ The record of each run that decided something is named in the last column.
      -
      -
      -
-     - Release 2.2 mends
+     - Release 2.2
    * - Early rule of the arrival plan, 7c307be
      - global route after repair
      - -0.742
@@ -448,7 +448,7 @@ The record of each run that decided something is named in the last column.
      - 0
      -
      - 699,905
-     - Release 2.2 mends
+     - Release 2.2
    * - Early rule of the arrival plan, 7c307be
      - detailed route, clock-trunk passes, stopped there
      - -0.868
@@ -457,4 +457,22 @@ The record of each run that decided something is named in the last column.
      - 0
      - 0
      - 701,102
-     - Release 2.2 mends
+     - Release 2.2
+   * - Repair slew of 1.0 ns, trial of 4896ef5
+     - global route after repair
+     - +0.028
+     - 0.000
+     - +0.033
+     - 0
+     -
+     - 700,678
+     - Release 2.2
+   * - Release run of release 2.2, 4896ef5
+     - sign-off, SIGNOFF PASS, 21 of 22 steps
+     - +0.047
+     - 0.000
+     - +0.041
+     - 0
+     - 0
+     - 702,550
+     - Release 2.2

@@ -2,19 +2,19 @@ name,figure,value
 donousa_me,bench_active_cycles_pct,90.23
 donousa_me,bench_latency_cycles,25
 donousa_me,bench_pixels_per_cycle,1
-donousa_me,cell_area_um2,696800
+donousa_me,cell_area_um2,702550
 donousa_me,core_area_um2,3.21566e+06
 donousa_me,die_area_um2,3.24654e+06
-donousa_me,excepted_endpoints,14400
+donousa_me,excepted_endpoints,15450
 donousa_me,exceptions,19
-donousa_me,hold_slack_ns,0.049019
+donousa_me,hold_slack_ns,0.04082
 donousa_me,max_delays_ns,46.734
 donousa_me,period_ns,6.734
-donousa_me,power_mw,90.1667
-donousa_me,setup_slack_ns,0.117748
-donousa_me,synth_cells,40445
-donousa_me,timed_endpoints,52058
-donousa_me,wire_length_um,2.32645e+06
+donousa_me,power_mw,90.6444
+donousa_me,setup_slack_ns,0.04726
+donousa_me,synth_cells,40034
+donousa_me,timed_endpoints,52021
+donousa_me,wire_length_um,2.34968e+06
 donousa_me_eco1,bench_active_cycles_pct,90.23
 donousa_me_eco1,bench_latency_cycles,25
 donousa_me_eco1,bench_pixels_per_cycle,1
