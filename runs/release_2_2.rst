@@ -236,6 +236,11 @@ release run's are the trial's, and so the release run's too.
    clock-estimate failed: 1 of 8 regions within 0.050 ns at both corners
    1 of 22 steps failed
 
+``signoff run signoff/donousa_me.toml --release``, run on the release run's
+build from 00bb7bf, the commit that records the run, ended
+``SIGNOFF PASS donousa_me: 30 passed`` with record 18 of 18.
+It leaves the kit's extra DRC rules out above 10,000 cells.
+
 Setup is met by 0.047 ns in ``func`` and ``bist``, on the path from
 ``u_settings.reference[1]`` into keyer 1's ``read_pointer[8]``, and hold
 by 0.041 ns at the fast corner in every mode.
